@@ -42,10 +42,12 @@ ci-flow: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/scripts/ci_flow_check.tcl RUN_LOG_NAME_STEM=3_9_ci_flow_check
 	scripts/ci_flow_check.sh $(FLOW_WORK)/logs/asap7/bude_wcl/base
 
-# Scan chains, group clock muxes and the clock tree on the placed database
+# Scan chains, group clock muxes and the clock tree on the placed database.
+# Each stage below rebuilds only when the stage before it is newer; to run
+# one again on the same input, call the flow's do-STEP target.
 .PHONY: cts
-cts:
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
 
 # Worst paths by unit and congestion on the placed database
 place-report: place

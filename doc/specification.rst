@@ -482,12 +482,20 @@ whose test enable is tied off, and the enables are forced low while
 when accessed. Wide registers whose enable is itself registered (skid buffer
 entries, odd-lane registers, macro write words, launch and return data
 registers) sit behind ``clock_gate`` instances whose test enable is
-``scan_en``. The held beat, the group register and the F and X stage
-registers load through enable multiplexers instead. Their enable ends the
-pipeline's stall chain, and a clock gate would take the gated subtree's
-insertion delay out of that path (267 ps short after the first clock tree).
-An ICG whose registers fall into two shift groups is cloned, one copy per
-group.
+``scan_en``. The held beat, the group register and the wide fields of the F
+register (lanes, ranks, origin and handles) sit in two banks each. The bank
+that does not hold the current entry loads the next one in every cycle behind
+a ``clock_gate`` whose enable is a registered side bit, and a take only flips
+that bit, which selects the bank that the stage reads. The take ends the
+pipeline's stall chain, late in the cycle behind F's admission result, and so
+drives three side bits instead of the enables of some 1,200 data registers
+(the first global route missed setup by 145 ps there). The fields of F that
+the admission and the bin state read (bin, count, configuration flags) load
+through enable multiplexers, since a clock gate would take the gated
+subtree's insertion delay out of the stall chain (267 ps short after the
+first clock tree). The X stage data registers load in every cycle, since every
+use of them is qualified by the X valid bit. An ICG whose registers fall into
+two shift groups is cloned, one copy per group.
 
 The macro clock gates are fed from the ``clk`` pin ahead of the group trees,
 through a clock multiplexer of their own and one buffer per macro row, so

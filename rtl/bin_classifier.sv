@@ -4,10 +4,12 @@
 // ============================================================================
 module bin_classifier #(
   parameter  int NUM_BINS  = 32,
-  localparam int BIN_WIDTH = $clog2(NUM_BINS)
+  localparam int BIN_WIDTH = $clog2(NUM_BINS),
+  localparam int BULK_BITS = 408
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      scan_en,
 
   // Group from the grouper
   input  logic                      group_valid,
@@ -57,6 +59,8 @@ module bin_classifier #(
   logic [3:0][2:0]           sum4;
   logic [1:0][3:0]           sum8;
   logic [4:0]                count;
+  logic                      f_side_q;
+  logic [BULK_BITS-1:0]      bulk_next;
 
   // Tag match
   for (genvar b = 0; b < NUM_BINS; b++) begin : g_match
@@ -137,12 +141,15 @@ module bin_classifier #(
   // F register
   always_ff @(posedge clk) begin
     if (reset) begin
-      f_valid <= 1'b0;
+      f_valid  <= 1'b0;
+      f_side_q <= 1'b0;
     end else begin
-      f_valid <= group_take | (f_valid & ~f_pass);
+      f_valid  <= group_take | (f_valid & ~f_pass);
+      f_side_q <= f_side_q ^ group_take;
     end
   end
 
+  // Fields that the admission and the bin state read, enabled by the take.
   // Enabled without a clock gate: the enable ends the pipeline's stall
   // chain, and a gate would lose its subtree's insertion delay from it.
   always_ff @(posedge clk) begin
@@ -153,12 +160,32 @@ module bin_classifier #(
       f_bin        <= bin_index;
       f_bin_onehot <= bin_onehot & {NUM_BINS{~group_config}};
       f_count      <= count;
-      f_mask       <= group_mask;
-      f_ranks      <= ranks;
-      f_half       <= group_half;
-      f_slot       <= group_slot;
-      f_handle     <= group_handle;
     end
   end
+
+  // Lanes, ranks and handles in two banks
+  // The take is decided by the admission result late in the cycle. So that
+  // it does not drive the enables of some 400 data registers, the bank that
+  // does not hold F's group loads the classified group every cycle, and the
+  // take only flips f_side_q, which selects the bank that F reads.
+  assign bulk_next = {group_mask, ranks, group_half, group_slot, group_handle};
+
+  for (genvar e = 0; e < 2; e++) begin : g_bulk
+    logic                 bank_clk;
+    logic [BULK_BITS-1:0] bank_q;
+
+    clock_gate bank_gate (
+      .clk         (clk),
+      .enable      (f_side_q != 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q <= bulk_next;
+    end
+  end
+
+  assign {f_mask, f_ranks, f_half, f_slot, f_handle} = f_side_q ? g_bulk[1].bank_q : g_bulk[0].bank_q;
 
 endmodule

@@ -188,6 +188,7 @@ module bude_wcl #(
   key_grouper key_grouper (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_config   (beat_config),
     .beat_timeout  (beat_timeout),
@@ -216,6 +217,7 @@ module bude_wcl #(
   ) bin_classifier (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .group_valid   (group_valid),
     .group_config  (group_config),
     .group_timeout (group_timeout),

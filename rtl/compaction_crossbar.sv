@@ -77,21 +77,20 @@ module compaction_crossbar #(
     end
   end
 
-  // Enabled without a clock gate: the enable ends the pipeline's stall
-  // chain, and a gate would lose its subtree's insertion delay from it.
+  // The data registers load in every cycle: every use of them is qualified
+  // by x_valid_q, so the admission result that decides x_load, late in the
+  // cycle, does not drive their enables.
   always_ff @(posedge clk) begin
-    if (x_load) begin
-      x_bin_q      <= f_bin;
-      x_count_q    <= f_count;
-      x_mask_q     <= f_mask;
-      x_ranks_q    <= f_ranks;
-      x_half_q     <= f_half;
-      x_slot_q     <= f_slot;
-      x_handle_q   <= f_handle;
-      x_lane_q     <= f_lane;
-      x_address0_q <= f_address0;
-      x_address1_q <= f_address1;
-    end
+    x_bin_q      <= f_bin;
+    x_count_q    <= f_count;
+    x_mask_q     <= f_mask;
+    x_ranks_q    <= f_ranks;
+    x_half_q     <= f_half;
+    x_slot_q     <= f_slot;
+    x_handle_q   <= f_handle;
+    x_lane_q     <= f_lane;
+    x_address0_q <= f_address0;
+    x_address1_q <= f_address1;
   end
 
   // Staging lane: origin tag over handle

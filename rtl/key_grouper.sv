@@ -5,6 +5,7 @@
 module key_grouper (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // Beat from the skid buffer
   input  logic         beat_valid,
@@ -31,8 +32,17 @@ module key_grouper (
   input  logic         group_take
 );
 
+  localparam int HELD_BITS  = 459;
+  localparam int GROUP_BITS = 355;
+
   logic         held_q;
   logic [15:0]  remaining_q;
+  logic         held_side_q;
+  logic         group_side_q;
+  logic [HELD_BITS-1:0]  held_next;
+  logic [HELD_BITS-1:0]  held_now;
+  logic [GROUP_BITS-1:0] group_next;
+  logic [GROUP_BITS-1:0] group_now;
   logic         held_config_q;
   logic         held_timeout_q;
   logic         held_flush_q;
@@ -52,19 +62,33 @@ module key_grouper (
   logic         finish;
   logic         group_load;
 
-  // Enabled without a clock gate: the enable ends the pipeline's stall
-  // chain, and a gate would lose its subtree's insertion delay from it.
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      held_config_q  <= beat_config;
-      held_timeout_q <= beat_timeout;
-      held_flush_q   <= beat_flush;
-      held_half_q    <= beat_half;
-      held_slot_q    <= beat_slot;
-      held_key_q     <= beat_key;
-      held_handle_q  <= beat_handle;
+  // Held beat and group in two banks each
+  // The stall chain ends in the admission result of F, late in the cycle.
+  // So that it does not drive the enables of some 800 data registers, the
+  // held beat and the group each sit in two banks: the bank that does not
+  // hold the current beat (group) loads the next one every cycle, and a take
+  // (load) only flips the side register that selects the current bank. The
+  // bank enables come from the side registers alone.
+  assign held_next = {beat_config, beat_timeout, beat_flush, beat_half, beat_slot, beat_key, beat_handle};
+
+  for (genvar e = 0; e < 2; e++) begin : g_held
+    logic                 bank_clk;
+    logic [HELD_BITS-1:0] bank_q;
+
+    clock_gate bank_gate (
+      .clk         (clk),
+      .enable      (held_side_q != 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q <= held_next;
     end
   end
+
+  assign held_now = held_side_q ? g_held[1].bank_q : g_held[0].bank_q;
+  assign {held_config_q, held_timeout_q, held_flush_q, held_half_q, held_slot_q, held_key_q, held_handle_q} = held_now;
 
   // Lowest remaining lane
   assign seen[0] = 1'b0;
@@ -101,12 +125,16 @@ module key_grouper (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held_q      <= 1'b0;
-      remaining_q <= 16'd0;
-      group_valid <= 1'b0;
+      held_q       <= 1'b0;
+      remaining_q  <= 16'd0;
+      group_valid  <= 1'b0;
+      held_side_q  <= 1'b0;
+      group_side_q <= 1'b0;
     end else begin
-      held_q      <= beat_take | (held_q & ~finish);
-      group_valid <= group_load | (group_valid & ~group_take);
+      held_q       <= beat_take | (held_q & ~finish);
+      group_valid  <= group_load | (group_valid & ~group_take);
+      held_side_q  <= held_side_q ^ beat_take;
+      group_side_q <= group_side_q ^ group_load;
       if (beat_take) begin
         remaining_q <= beat_config ? 16'd0 : beat_active;
       end else if (advance) begin
@@ -115,19 +143,25 @@ module key_grouper (
     end
   end
 
-  // Enabled without a clock gate: the enable ends the pipeline's stall
-  // chain, and a gate would lose its subtree's insertion delay from it.
-  always_ff @(posedge clk) begin
-    if (group_load) begin
-      group_config  <= held_config_q;
-      group_timeout <= held_timeout_q;
-      group_flush   <= held_flush_q;
-      group_key     <= lead_key;
-      group_mask    <= match;
-      group_half    <= held_half_q;
-      group_slot    <= held_slot_q;
-      group_handle  <= held_handle_q;
+  assign group_next = {held_config_q, held_timeout_q, held_flush_q, lead_key, match, held_half_q, held_slot_q, held_handle_q};
+
+  for (genvar e = 0; e < 2; e++) begin : g_group
+    logic                  bank_clk;
+    logic [GROUP_BITS-1:0] bank_q;
+
+    clock_gate bank_gate (
+      .clk         (clk),
+      .enable      (group_side_q != 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q <= group_next;
     end
   end
+
+  assign group_now = group_side_q ? g_group[1].bank_q : g_group[0].bank_q;
+  assign {group_config, group_timeout, group_flush, group_key, group_mask, group_half, group_slot, group_handle} = group_now;
 
 endmodule
