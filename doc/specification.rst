@@ -553,30 +553,33 @@ and cannot hold the coherent rate (section 12). No logic is added or removed to
 reach a number.
 
 The registers at the end of the stall chain later lost their clock gates
-for timing (section 13), which raised the count to 46,600 cells. The outline
-was derived again from that netlist. Its derivation at ``NUM_BINS`` = 32 is
-listed in the following table.
+for timing (section 13), which raised the count to 46,600 cells. The held
+beat, the group register and F's wide fields then moved into two banks each
+(section 13), which added 1,209 flops and removed the enable multiplexers:
+46,381 cells, 9,872 of them flops. The outline was derived again from that
+netlist. Its derivation at ``NUM_BINS`` = 32 is listed in the following
+table.
 
 ==================================================  ===============
 Item                                                Area (um2)
 ==================================================  ===============
-Standard cells of the synthesized netlist           6,086
-Scan swap, 8,663 flops at 0.0729 um2 each           632
-Timing repair at the floorplan                      115
+Standard cells of the synthesized netlist           6,302
+Scan swap, 9,872 flops at 0.0729 um2 each           720
+Tap and end cells, timing repair at the floorplan   261
 Staging macros, 8 of 8.36 x 33.60 um                2,247
 Return-map macros, 6 of 8.36 x 28.00 um             1,404
-Tap and end cells                                   144
-Total at the floorplan                              10,629
-Core at 48% utilization                             22,144
-Core, 3,900 sites by 390 rows                       210.60 x 105.30 um
-Die, with a 1.08 um margin                          212.76 x 107.46 um
+Total at the floorplan                              10,934
+Core at 48% utilization                             22,779
+Core, 3,950 sites by 395 rows                       213.30 x 106.65 um
+Die, with a 1.08 um margin                          215.46 x 108.81 um
 ==================================================  ===============
 
-The core area is 22,176 um2, and utilization measured at the floorplan is
-47.9% (run fp48). The first outline, derived from the 43,539 cells of the
-first netlist, was 207.36 x 103.68 um. Every run recorded up to the clock tree
-runs bins32f and bins32g used it. The outline enters the limits as a goal on
-the core area at RTL freeze.
+The core area is 22,749 um2, the die area 23,444 um2, and utilization
+measured at the floorplan is 48.07% (run rtl2). Two earlier outlines were
+derived from earlier netlists: 207.36 x 103.68 um from the first (43,539
+cells; runs up to bins32g) and 210.60 x 105.30 um from the second (46,600
+cells; runs fp48 and bins32i). The outline enters the limits as a goal on the
+core area at RTL freeze.
 
 LVT is the primary threshold for registers and the clock tree. SLVT is allowed
 on at most 35% of cells, and RVT can recover leakage.
@@ -673,7 +676,7 @@ feed points over each bump's pad footprint of 20 um.
 
 By the requirement's SRAM figures (2.0 mW busy, 0.2 mW idle) the block draws
 about 43 mW at full rate (53.5 mW at 1.25 times), some 70 mA per rail at
-0.63 V. The die of 212.76 x 107.46 um sits under eight bumps of each rail.
+0.63 V. The die of 215.46 x 108.81 um sits under eight bumps of each rail.
 Sign-off instead takes SRAM power from the kit Liberty, 1.345 pJ per edge on
 each clock pin, which is about 6 mW for a macro whose clocks run. The macro
 clocks are gated by their enables, so only accessed ports draw it.

@@ -48,17 +48,17 @@ export ADDER_MAP_FILE :=
 # Floorplan
 # ----------------------------------------------------------------------------
 # Outline, 2:1, long side east to west, at 48% utilization after the scan
-# swap with taps. At NUM_BINS = 32 (run bins32d) the floorplan holds
-#   standard cells from synthesis, 46,600          6086 um2
-#   scan swap, 8,663 x (0.3645 - 0.2916) um2        632 um2
-#   floorplan timing repair                         115 um2
+# swap with taps. At NUM_BINS = 32 (run rtl2, commit 1f4bd99) the floorplan
+# holds
+#   standard cells from synthesis, 46,381          6302 um2
+#   scan swap, 9,872 x (0.3645 - 0.2916) um2        720 um2
+#   taps, end caps and floorplan timing repair      261 um2
 #   macros, 8 x 8.36 x 33.6 + 6 x 8.36 x 28        3652 um2
-#   taps and end caps                               144 um2
-#   total                                         10629 um2
-# so the core needs 10629 / 0.48 = 22,144 um2: 105.30 um high (390 rows)
-# and 210.60 um wide (3900 sites), 22,176 um2.
-export CORE_WIDTH  ?= 210.60
-export CORE_HEIGHT ?= 105.30
+#   total                                         10934 um2
+# so the core needs 10934 / 0.48 = 22,779 um2: 106.65 um high (395 rows)
+# and 213.30 um wide (3950 sites), 22,749 um2.
+export CORE_WIDTH  ?= 213.30
+export CORE_HEIGHT ?= 106.65
 export CORE_MARGIN  = 1.08
 export DIE_AREA     = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA    = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
