@@ -345,6 +345,14 @@ no origin transfer. A second completion with ``completion_last`` for one
 launch is therefore dropped. Dispatch must not complete a launch before cycle
 p+8, and the origin tags of such a completion are not specified.
 
+The return map is read for every completion on the port register, dropped
+ones too, and only an accepted read reaches the masked read register. The
+read enable drives the return-map clock gates, which are clocked ahead of the
+register tree (section 13), so it comes straight from the port register's
+valid bit; with the in-flight lookup in front of it, it missed setup by 97 ps
+after the clock tree (run rtl2). A dropped completion names a free or
+returning ID, which the return map does not write in that cycle.
+
 The launch link has no ready. Its flow control is the pool of 64 IDs. With all
 64 in flight, picks stop, closed waves wait in the pending queue, groups are
 held when their rows run out, and ``ingress_ready`` falls. Everything resumes

@@ -70,8 +70,14 @@ module return_unit (
 
   // A completion for an ID not in flight is dropped. The last completion
   // clears the ID here, so a repeated last completion is dropped as well.
+  // The return map reads the row of every completion on the port register,
+  // dropped ones too, and only an accepted read goes on. The read enable
+  // feeds the macros' clock gates, which are clocked ahead of the register
+  // tree, so it comes straight from a register and not through the in-flight
+  // lookup. A dropped completion's ID is free or returning, and is never
+  // written in that cycle: the return map writes only IDs in flight.
   assign accepted         = port_valid_q & in_flight_q[port_id_q];
-  assign map_read_enable  = accepted;
+  assign map_read_enable  = port_valid_q;
   assign map_read_address = port_id_q;
 
   always_ff @(posedge clk) begin
