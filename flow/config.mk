@@ -83,6 +83,17 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/congestion.tcl
 
+# Detailed routing stops after 30 iterations; the first routed runs went
+# from 20,316 violations after the first to 3,397 after the second (rtl2).
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Once the group clock muxes exist, the stock metrics report ends in a
+# report_checks from scan_en that does not finish (the mux selects the clock
+# ahead of the reference pins), so the stages after the tree skip it.
+ifneq ($(filter route grt finish do-route do-grt do-finish do-5_% do-6_%,$(MAKECMDGOALS)),)
+export SKIP_REPORT_METRICS = 1
+endif
+
 # ASAP7's technology LEF has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
