@@ -21,25 +21,29 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] bude_wcl_common.sdc]
 
-# Port budgets count from the mean clock arrival at the registers
+# Port budgets count from the mean clock arrival at the registers. The
+# registers behind an edge's ports lie in two groups, and a group's scan clock
+# rises 1 ns after its western neighbour's, so a port path between the edge's
+# clock and the next group's has 1 ns in all. The outside and the block take
+# half of it each: 500 ps of external delay.
 source /opt/signoff/sdc.tcl
 
 # West edge, ingress and origin: their registers lie in the westmost group
 set west_group [at_mean_arrival scan_clk0]
 set west_inputs [get_ports {ingress_valid ingress_config ingress_half ingress_slot* ingress_active* ingress_key* ingress_handle*}]
 set west_outputs [get_ports {ingress_ready origin_valid origin_mask* origin_tag*}]
-set_input_delay  {*}$west_group -max 1000 $west_inputs
+set_input_delay  {*}$west_group -max 500  $west_inputs
 set_input_delay  {*}$west_group -min 0    $west_inputs
-set_output_delay {*}$west_group -max 1000 $west_outputs
+set_output_delay {*}$west_group -max 500  $west_outputs
 set_output_delay {*}$west_group -min 0    $west_outputs
 
 # East edge, launch and completion: their registers lie in the eastmost group
 set east_group [at_mean_arrival scan_clk3]
 set east_inputs [get_ports {completion_valid completion_id* completion_mask* completion_last}]
 set east_outputs [get_ports {launch_valid launch_half launch_id* launch_key* launch_active* launch_handle*}]
-set_input_delay  {*}$east_group -max 1000 $east_inputs
+set_input_delay  {*}$east_group -max 500  $east_inputs
 set_input_delay  {*}$east_group -min 0    $east_inputs
-set_output_delay {*}$east_group -max 1000 $east_outputs
+set_output_delay {*}$east_group -max 500  $east_outputs
 set_output_delay {*}$east_group -min 0    $east_outputs
 
 # North edge, reset

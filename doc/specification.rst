@@ -538,11 +538,16 @@ supply must deliver when all 128 cores shift together. Each group clock enters
 the functional tree through its multiplexer, and hold in shift is closed across
 those multiplexers.
 
-In shift the functional ports carry no data. Their paths are still timed, with
-an input and output budget of 1 ns, a quarter of the scan period, against the
-scan clock of the group beside their edge (``scan_clk0`` on the west edge and
-``scan_clk3`` on the east edge). ``scan_in`` and ``scan_out`` of chain c are
-timed against the scan clock of group c/4 with the same budget.
+In shift the functional ports carry no data. Their paths are still timed
+against the scan clock of the group beside their edge (``scan_clk0`` on the
+west edge and ``scan_clk3`` on the east edge). The registers behind an edge's
+ports lie in two groups, and adjacent scan clocks rise 1 ns apart, so a port
+path to or from the neighbouring group has 1 ns in all. The outside and the
+block take half each: the input and output budget is 500 ps. A budget of 1 ns
+left those paths no time and missed by up to 368 ps (run rtl2). ``scan_in``
+and ``scan_out`` of chain c are timed against the scan clock of group c/4
+with a budget of 1 ns, a quarter of the scan period, since the first and last
+register of a chain are in that group.
 
 15 Size and outline
 ===================

@@ -37,28 +37,28 @@ sdc  = ["constraints/bude_wcl_shift.sdc", "constraints/bude_wcl_scan.sdc"]
 # Port budgets in shift
 # ----------------------------------------------------------------------------
 # The functional ports carry no data while the chains shift. They are held
-# to a quarter of the scan period against the scan clock of their edge's group,
-# as the specification's section on test states.
+# to half of the 1 ns between adjacent scan clock edges against the scan clock
+# of their edge's group, as the specification's section on test states.
 [[timing.port]]
 name      = "ingress_*"
 modes     = ["shift"]
-input_ns  = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name      = "origin_*"
 modes     = ["shift"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name      = "launch_*"
 modes     = ["shift"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name      = "completion_*"
 modes     = ["shift"]
-input_ns  = [0.0, 1.0]
+input_ns  = [0.0, 0.5]
 
 # ----------------------------------------------------------------------------
 # Power
@@ -235,12 +235,6 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, released through the two-stage reset_sync"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in shift scan_en selects the scan input of every register, so rst_n reaches reset_sync only through a deselected data input"
 
 # ----------------------------------------------------------------------------
 # Scan inserted by the flow
