@@ -702,7 +702,7 @@ placement with the project's IR script (VDD and VSS).
 =========  ========================================================  ==========  ==============
 Layers     Straps                                                    Budget      Measured
 =========  ========================================================  ==========  ==============
-M9         20 um bump straps, four per rail, 50 um pitch per rail    0.375%      0.13%, 0.47%
+M9         three 2 um straps under each 20 um bump pad, 8 um apart   0.375%      0.13%, 0.47%
 M8         2.0 um mesh on a 6.0 um pitch, the layer's widest         with M9     with M9
 M7         0.288 um on a 5.4 um pitch                                0.5%        0.09%, 0.06%
 M5, M6     0.12 and 0.288 um on 5.4 um; over the staging field M5    0.875%      0.09%, 0.09%
@@ -718,6 +718,12 @@ columns 50 um apart (VDD at x of 38.08 to 188.08 um, VSS at 13.08 to
 than 3 um along a single M7 strap, which carried most of the drop of the first
 grid (9.25% on VDD at 1.25 times peak). M6 stays sparse over the staging field
 because it is the only east-west layer for the buses of section 17.
+
+The kit's deck limits M9 to 2 um of width (rule M9.W.5), which the first
+routed run broke with one 20 um strap under each pad (run rtl2). Each pad now
+covers three 2 um straps 8 um apart; straps 4 um apart were dropped by the
+grid generator. The measured shares in the table above are those of the
+20 um straps, from before that change.
 
 The project's own IR script applies the requirement's SRAM figures for peak and
 shift, and the first estimate is made at the first placement. The shift case is

@@ -29,13 +29,21 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0
 
 # Bump straps. The bumps of each rail stand on a 50 um pitch, the VSS array
 # offset by half a pitch from the VDD array in x and y, and each bump is a
-# 20 um pad over an M9 strap of its own rail. The offset places the first
-# (VSS) strap centre 12 um into the core, so that eight columns fit and
-# both rails get four. Offsets above 12 um gave no M9 straps at all.
-set bump_pitch 50.0
-set bump_pad   20.0
-add_pdn_stripe -grid core -layer M9 -width $bump_pad -spacing [expr {$bump_pitch / 2 - $bump_pad}] \
-  -pitch $bump_pitch -offset 12.0
+# 20 um pad over M9 straps of its own rail. The deck limits M9 to 2 um of
+# width (M9.W.5; one 20 um strap a pad broke it in run rtl2), so each pad
+# covers three straps of 2 um, 8 um apart, at -8, 0 and +8 um from its
+# centre. Straps 4 um apart were dropped by the grid generator. The first
+# (VSS) pad centre is 12 um into the core, so that eight pad columns fit and
+# both rails get four.
+set bump_pitch  50.0
+set strap_width 2.0
+set strap_step  8.0
+foreach {net centre} {VSS 12.0 VDD 37.0} {
+  for {set k -1} {$k <= 1} {incr k} {
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $bump_pitch \
+      -offset [expr {$centre + $k * $strap_step}] -number_of_straps 4 -nets $net
+  }
+}
 
 # Vias. The default arrays from M6 up break the deck's cut spacing, so
 # their cut pitch is set wider.

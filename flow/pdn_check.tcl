@@ -10,7 +10,7 @@ foreach net {VDD VSS} {
 }
 
 # Bump straps
-# Each M9 strap carries one bump column, and the two rails must get the
+# Three M9 straps carry each bump column, and the two rails must get the
 # same number of bumps on the die.
 set block [ord::get_db_block]
 foreach net {VDD VSS} {
@@ -26,4 +26,4 @@ foreach net {VDD VSS} {
 if {$columns(VDD) == 0 || $columns(VDD) != $columns(VSS)} {
   utl::error FLW 1 "M9 bump straps: VDD $columns(VDD), VSS $columns(VSS); the rails need the same nonzero count."
 }
-utl::info FLW 2 "M9 bump straps: $columns(VDD) for each rail."
+utl::info FLW 2 "M9 bump straps: $columns(VDD) for each rail, [expr {$columns(VDD) / 3}] bump columns."

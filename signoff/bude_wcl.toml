@@ -64,8 +64,9 @@ input_ns  = [0.0, 0.5]
 # Power
 # ----------------------------------------------------------------------------
 # Each rail has eight bumps on a 50 um pitch, the VSS array offset by half a
-# pitch in x and y. Each bump feeds its M9 strap over a 20 um pad, given as
-# nine points 8 um apart.
+# pitch in x and y. Each bump is a 20 um pad over three 2 um M9 straps of its
+# rail, 8 um apart, and is given as nine points 8 um apart, three on each
+# strap's centre line.
 [power]
 sources.VDD = [
   ["M9", 30.08, 7.42],
