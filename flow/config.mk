@@ -75,6 +75,12 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY   = 0.60
+
+# Slew and capacitance are repaired with margins at every stage: the first
+# routed database without repair after global routing had 104 pins over the
+# slew limit at SS with extracted parasitics (run rtl2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
 export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 
 # ----------------------------------------------------------------------------

@@ -78,7 +78,10 @@ set pins_before [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
-# Each repair is bounded, since a routed database is slow to time
+# Slew and capacitance first: the routed wires are longer than the
+# estimates that the earlier repairs saw. Each repair is bounded, since a
+# routed database is slow to time.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set bound [list -max_iterations $::env(ECO_MAX_ITERATIONS)]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$bound -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$bound -verbose

@@ -60,6 +60,31 @@ name      = "completion_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.5]
 
+# Scan ports. In func the chains carry no data, but scan_in still reaches a
+# scan input and scan_out follows a register, so they keep the west edge's
+# budget against clk. In shift each is timed against its chain's scan clock
+# with a quarter of the scan period, as the specification's section on test
+# states.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 1.0]
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
