@@ -47,9 +47,23 @@ echo "database $ODB"
 if [ -z "$VCD" ]; then
   VCD=$sim/workload.vcd
 
-  # Netlist without the taps, which have no function
-  printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} %s\n' \
-    "$ODB" "$sim/netlist.new.v" | openroad -no_splash -exit > "$sim/netlist.log" 2>&1
+  # Netlist without the cells that have no signal pin (taps, fill, decap),
+  # which have no function
+  cat > "$sim/netlist.tcl" <<TCL
+read_db $ODB
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [\$library getMasters] {
+    set signal 0
+    foreach mterm [\$master getMTerms] {
+      if {[\$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+    }
+    if {!\$signal} { lappend physical [\$master getName] }
+  }
+}
+write_verilog -remove_cells \$physical $sim/netlist.new.v
+TCL
+  openroad -no_splash -exit "$sim/netlist.tcl" > "$sim/netlist.log" 2>&1
   [ -s "$sim/netlist.new.v" ] || fail "netlist: not written, see $sim/netlist.log"
 
   # Cell models from the flow's slow Liberty. Yosys reads no clock gate from
@@ -67,9 +81,13 @@ if [ -z "$VCD" ]; then
     echo "write_verilog -noattr $sim/cells.v"
   } > "$sim/cells.ys"
   yosys -q "$sim/cells.ys" > "$sim/cells.log" 2>&1 || fail "cell models: yosys failed, see $sim/cells.log"
-  for threshold in L SL; do
+  # Every clock gate size and threshold that the netlist uses (the flow
+  # resizes them), and the synthesised one in both thresholds
+  gates=$( { echo ICGx1_ASAP7_75t_L; echo ICGx1_ASAP7_75t_SL;
+             grep -o 'ICGx[0-9a-z]*_ASAP7_75t_[A-Z]*' "$sim/netlist.new.v"; } | sort -u)
+  for gate in $gates; do
     cat <<EOF
-module ICGx1_ASAP7_75t_$threshold (input CLK, input ENA, input SE, output GCLK);
+module $gate (input CLK, input ENA, input SE, output GCLK);
   reg enable_latched;
   always_latch
     if (!CLK)
