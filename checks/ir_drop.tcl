@@ -88,10 +88,11 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # Feed points
 # ----------------------------------------------------------------------------
 # The bumps of each rail stand on a 50 um pitch, the VSS array offset by
-# half a pitch from the VDD array in x and y. The grid lays one wide M9
-# strap under each bump column, and the rows are centred on the die, so
-# the positions on the 25 um half pitch alternate between the rails. Each
-# bump feeds the M9 of its own rail under its 20 um pad.
+# half a pitch from the VDD array in x and y. The grid lays three 2 um M9
+# straps under each bump column (the deck's width limit), and the rows are
+# centred on the die, so the positions on the 25 um half pitch alternate
+# between the rails. Each bump feeds the M9 of its own rail under its 20 um
+# pad, centred on the middle strap of its column.
 set bump_pitch 50.0
 set half [expr {$bump_pitch / 2}]
 set die [$block getDieArea]
@@ -110,8 +111,25 @@ proc strap_centres {net layer} {
   return [lsort -integer -unique $centres]
 }
 
+# Straps less than 10 um apart belong to one bump column
+proc bump_columns {centres} {
+  set columns {}
+  set group {}
+  foreach centre $centres {
+    if {[llength $group] && $centre - [lindex $group end] > 10 * $::dbu} {
+      lappend columns [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+      set group {}
+    }
+    lappend group $centre
+  }
+  if {[llength $group]} {
+    lappend columns [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+  }
+  return $columns
+}
+
 foreach net {VDD VSS} {
-  set columns [strap_centres $net M9]
+  set columns [bump_columns [strap_centres $net M9]]
   require [expr {[llength $columns] > 0}] "bumps $net" "no M9 straps on $net"
   set parity [expr {$net eq "VDD" ? 0 : 1}]
   set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
