@@ -749,3 +749,23 @@ The single-key and rotating-key coherent runs at NUM_BINS of 16, 32 and 40,
 aligned and misaligned, are made by the project script ``tests/coherent_sweep``
 because the testbench cannot override parameters. They must show 2.0 cycles per
 wave at 16 and 32 in every run, and 2.0 at 40 for aligned traffic.
+
+20 RTL freeze
+=============
+
+The RTL is frozen at commit 110ae15. The last changes before the freeze were
+called for by the first full runs: the held beat, the group register and F's
+wide fields in two banks each (section 13, run bins32g), and the return-map
+read enable taken from the port register (section 8.2, run rtl2). From here
+an RTL change needs a reason from a report, a review or a failing test, and
+is recorded in ``runs/`` with that reason.
+
+The outline at the freeze, which joins the limits as a goal on the core
+area, is listed in the following table.
+
+==========  ==================  ===========
+Outline     Width x height      Area
+==========  ==================  ===========
+Die         215.46 x 108.81 um  23,444 um2
+Core        213.30 x 106.65 um  22,749 um2
+==========  ==================  ===========

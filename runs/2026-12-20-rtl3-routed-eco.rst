@@ -53,7 +53,8 @@ Sign-off of the ECO database
 ``signoff run signoff/bude_wcl.toml -D run=rtl3 -D final=6_1_eco`` at commit
 5c7bf57 (6 jobs). Passed: lock, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-power, lvs, parasitics, electrical (13 of 13, after the slew repair), corners.
+power, lvs, parasitics, electrical (13 of 13, after the slew repair), corners,
+constrained, sdc (20 of 20, with the new port entries), exceptions and goals.
 Failed:
 
 * slack: setup/func/SS -15.8 ps (4 of 20,983 endpoints, crossbar staging
@@ -63,6 +64,12 @@ Failed:
 * ir: drop/VSS 2.90% against 2.4%, 20.3 mV at the pin node of staging macro
   0, with the macros' power from the kit Liberty.
 * drc: M9.W.5 on the 20 um bump straps, fixed in the grid of run rtl4.
+* clocks: slew/func/TT and slew/shift/TT, 60.032 ps against 60 ps at the
+  clock pin of ``return_unit.masked_tag_q[193]``, 1 of 9,872 pins.
+* record: no row yet in runs/signoff.csv (this run was not recorded).
+
+The run took 64 minutes; its figures: 46,553 synthesised cells, 8,416.7 um2
+of placed cells, 542,560 um of signal wire, 103.96 mW on the workload.
 
 The project's own checks on this database: scan shift through all 16 chains
 passes (617 shifts a chain, both patterns held by every register); SLVT share

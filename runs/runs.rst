@@ -9,7 +9,9 @@ Runs
 
 Each run that decided something is listed in the following table, newest last.
 WNS and TNS are setup figures at SS with the 5% derate and 25 ps uncertainty,
-from the flow's own timer (ideal clocks before the tree). Hold is at FF.
+from the flow's own timer (ideal clocks before the tree), and from sign-off
+where the stage names it. Hold is at FF. DRC is the detailed router's count,
+and the kit deck's judged markers where sign-off ran.
 Overflow is the global router's total. Area is the standard-cell area without
 macros, before the scan swap at synthesis and after it, taps included, from the
 floorplan on. A dash means that the stage did not produce the figure.
@@ -28,10 +30,19 @@ bins32f  clock tree, global route     bad2b1d  -78.7     -107.3    0.0        20
 bins32g  global route, detailed       bad2b1d  -145.2    -329.3    -          0         -    -           `clock tree`_
 fp48     floorplan, outline for 48%   ee1e270  -         -         -          -         -    6,979       `synthesis sizing`_
 bins32i  placement                    ee1e270  -6.3      -0.1      -17        -         -    7,186       `synthesis sizing`_
+rtl2     placement                    f1beff3  -4.5      -0.1      -          0         -    -           `banked stall chain`_
+rtl2     clock tree                   f1beff3  -97.3     -55.4     +2.2       -         -    -           `banked stall chain`_
+rtl2     route, sign-off              f1beff3  -159.3    -135.5    -15.1      0         0/7  8,368       `first routed sign-off`_
+rtl3     placement, 80 ps margin      110ae15  0.0       0.0       -          -         -    -           `banked stall chain`_
+rtl3     clock tree                   110ae15  +1.6      0.0       +3.0       -         -    -           `banked stall chain`_
+rtl3     route, ECO, sign-off         5c7bf57  -15.8     -0.02     -3.1       0         0/7  8,417       `rtl3 route and ECO`_
 =======  ===========================  =======  ========  ========  =========  ========  ===  ==========  =========================
 
 .. _synthesis sizing: 2026-12-20-synthesis-sizing.rst
 .. _first placement: 2026-12-20-first-placement.rst
 .. _clock tree: 2026-12-20-clock-tree.rst
 .. _continuous integration: 2026-12-20-continuous-integration.rst
+.. _banked stall chain: 2026-12-20-banked-stall-chain.rst
+.. _first routed sign-off: 2026-12-20-first-routed-signoff.rst
+.. _rtl3 route and ECO: 2026-12-20-rtl3-routed-eco.rst
 
