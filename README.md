@@ -9,87 +9,98 @@ tags west from a return map of six SRAMs. The block is one flat level,
 `bude_wcl`, in ASAP7 at 1.125 GHz (889 ps at SS 0.63 V 100 C), with full scan
 on four staggered scan clocks.
 
-![Layout after the clock tree and global route, run bins32g](runs/global_route_layout.png)
+![Routed layout, run rtl3 (ECO database)](runs/routed_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
 
 ## Status
 
-The figures below come from the runs named in the table; `runs/runs.rst`
-gives each run's commit and record. The block is **not signed off**: no run of
-`signoff run` on a routed database has been made yet.
+**The RTL is frozen** at commit 110ae15 (specification, section 20). Later RTL
+changes need a reason from a report, a review or a failing test.
+
+The block is **not signed off**. The figures below come from the runs named
+in the table (`runs/runs.rst` gives each run's commit and record). The
+hand-off database is the ECO database of run rtl3 (RTL of 110ae15, scripts of
+5c7bf57), on which `signoff run` and the project's own checks ran in full:
+its verdict was **FAIL** (24 checks passed), and every item that failed is
+now listed in `signoff/pending` with its figure and cause.
 
 Closed:
 
-* RTL of every unit at full size (NUM_BINS = 32), the Python reference model,
-  and a self-checking bench of 11 runs that passes on the RTL, with 100% of
-  lines and branches covered and the mutant bars met (30 of 30, 18 of 20).
-* Constraints for `func` and `shift`, the flow through placement with the
-  scan swap, a designed floorplan and a power grid designed to a per-layer
-  drop budget, and CI through global placement with `signoff run --early`.
+* RTL at full size (NUM_BINS = 32), the reference model and a self-checking
+  bench of 11 runs; coverage 100% of lines and branches, in CI; mutants 30 of
+  30 and 20 of 20; the bench passes on the synthesised and the final netlist
+  from four starts each (gatesim).
+* The whole flow to a routed, filled and streamed database with an ECO stage:
+  scan stitching (16 chains of 617), four group clock multiplexers and their
+  trees, register-file clocks ahead of the trees, global route with no
+  overflow, detailed route with no violation, and the hand-off views.
+* Sign-off of the ECO database of run rtl3 in both modes at SS, TT and FF:
+  24 checks pass, among them gatesim, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, lvs, power, electrical, corners,
+  constrained, sdc, exceptions and goals.
+* The project's scan shift simulation through all 16 chains, the SLVT share
+  and the IR check (estimate) pass on that database.
 
-Open (`signoff/pending` lists the misses of the sign-off runs made so far):
+Open (`signoff/pending`):
 
-* No database has been routed or signed off. Detailed routing of bins32g
-  was stopped in its first iteration; the full sign-off in both modes at
-  both corners, the routed IR, DRC and LVS, and the hand-off views wait for
-  a routed run. `make signoff` has not run end to end.
-* Setup is 145 ps short at SS with global-route parasitics (flow timer, run
-  bins32g). The worst path runs from a bin's fill count through F's
-  admission logic into the enable of some 600 F data bits, and loses 78 ps
-  to skew between shift groups; `runs/2026-12-20-clock-tree.rst` gives the
-  two fixes planned for the next run (RTL and clock tree).
-* The outline was derived again after the stall-chain registers lost their
-  clock gates (47.9% at the floorplan, run fp48). The clock tree and route
-  runs bins32f and bins32g still have the first outline (49.4%).
-* A scratch estimate in the manner of sign-off's drop check, with the kit
-  Liberty's SRAM power, reads 3.04% and 3.93% against 2.4% at the staging
-  SRAMs. By the requirement's SRAM figures the grid passes.
-* The early run's shift-mode clock items stay open until the group clock
-  multiplexers exist in the database that CI places (`signoff/pending`).
-* Two mutant survivors (`odd_write` and `x_load` stuck at 1) change no value
-  that an output reads; the argument is in `runs/2026-12-20-mutants.rst`,
-  not a proof.
-* The RTL is not frozen.
+* Setup at SS misses by 15.8 ps on 4 endpoints, hold at FF by 3.1 ps on one
+  (run rtl3); the ECO stage now keeps 20 ps of setup and 10 ps of hold margin.
+* Sign-off's IR drop on VSS is 2.90% against 2.4%, with the macros' power
+  from the kit's typical-only Liberty (66.7 of 104.0 mW); by the
+  requirement's SRAM figures the project's check reads 1.76% at 1.25 x peak.
+* The kit deck finds M9.W.5 on the 20 um bump straps of run rtl3. The grid
+  now lays 2 um straps; run rtl4 rebuilds the database with them.
+* One clock pin has 60.032 ps of slew against 60 ps at TT.
+* `scan_out` is unknown after reset in the four-state netlist simulation,
+  since each chain ends on a data register without reset.
+* The shift groups overlap by up to 0.8 um at their cuts after the tree's
+  legalisation (floorplan check).
+* runs/signoff.csv is not yet written (the record check).
 
 ## Targets and results
 
-Each target of the requirements is listed with the figure measured so far
-and the run that gave it. "Flow" figures are the flow's own timer with
-estimated parasitics, not sign-off.
+"Sign-off" figures are from `signoff run` on the ECO database of run rtl3
+(commit 5c7bf57); "own" figures are the project's checks on that database.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Coherent throughput | 2.0 cycles per wave at most | 2.0 | bench `test=workload`, CI run | met |
-| Completion to origin tags | 5 cycles at most | 4 | bench `test=workload`, CI run | met |
-| Pick to first launch beat | 6 cycles at most | 6, asserted in every bench run | CI run | met |
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% derate | slack 0 or more | -6.3 ps placed with ideal clocks on the present outline (+0.3 ps on the first); -78.7 ps after the tree; -145.2 ps at global route (flow) | bins32i, bins32d, bins32f, bins32g | open |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | no failing endpoint after the tree's hold repair (flow) | bins32f | open until sign-off |
-| Port budgets 355 ps west, 445 ps east, driver and load | as specified | sign-off `sdc` passes in both modes | CI run, `--early` | met in the SDC |
-| Shift: four 250 MHz scan clocks 1 ns apart | timed in `shift` | constrained; not yet timed on a routed database | - | open |
-| Outline | rectangle, 2:1, long side east-west | die 212.76 x 107.46 um (1.98) | fp48 | met |
-| Starting utilization | 48% | 47.9% at the floorplan | fp48 | met |
-| Scan and clock pins | north edge | all 39 on the north edge | CI run | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | held at placement | CI run | open until routed |
-| Static IR drop, 1.25 x peak | 3% per rail | 1.26% VDD, 1.67% VSS (estimate, placed) | bins32b with the second grid | estimate met |
-| Static IR drop, 1.25 x shift | 3% per rail | 0.60% VDD, 0.63% VSS (estimate, placed) | bins32b with the second grid | estimate met |
-| SLVT share | 35% of cells at most | 0.16% placed | bins32b | met at placement |
-| Scan chains | 16, four per group, balanced within 2% | 16 of 540 to 543 flops (0.56%), shift simulation passes | bins32f | met before routing |
-| Size | 98,000 cells at most (locked ceiling) | 46,600 cells synthesized | bins32d | met |
+| Coherent throughput | 2.0 cycles per wave at most | 2.0 | sign-off bench, rtl3 | met |
+| Completion to origin tags | 5 cycles at most | 4 | sign-off bench, rtl3 | met |
+| Pick to first launch beat | 6 cycles at most | 6, asserted in every bench run and in gatesim | sign-off bench, rtl3 | met |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% derate | slack 0 or more | -15.8 ps func (4 endpoints); +43.3 ps shift | sign-off, rtl3 ECO | open |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | -3.1 ps func and shift (1 endpoint) | sign-off, rtl3 ECO | open |
+| Port budgets 355 ps west, 445 ps east, driver and load | as specified | `sdc` 20 of 20 in both modes | sign-off, rtl3 ECO | met |
+| Shift: four 250 MHz scan clocks 1 ns apart | timed in `shift` | setup +43.3 ps at SS, hold -3.1 ps at FF | sign-off, rtl3 ECO | open (hold) |
+| Outline | rectangle, 2:1, long side east-west | die 215.46 x 108.81 um (1.98), core 213.30 x 106.65 um | rtl2, rtl3 | met |
+| Starting utilization | 48% | 48.07% at the floorplan (53.7% routed, with the tree and repairs) | rtl2, rtl3 | met |
+| Scan and clock pins | north edge | all 39 on the north edge | own floorplan check, rtl3 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | `routing` passes with top layer M7 and supply M9 | sign-off, rtl3 ECO | met |
+| Static IR drop, 1.25 x peak | 3% per rail | own: 1.42% VDD, 1.76% VSS (estimate); sign-off at 1.0 x: 2.39% VDD, 2.90% VSS against 2.4% | rtl3 ECO | open (sign-off VSS) |
+| Static IR drop, 1.25 x shift | 3% per rail | own: 0.73% VDD, 0.67% VSS (estimate) | rtl3 ECO | met (estimate) |
+| SLVT share | 35% of cells at most | 1.87% | own, rtl3 ECO | met |
+| Scan chains | 16, four per group, balanced within 2% | 16 of 617 (0.00%); shift simulation passes; groups overlap by up to 0.8 um | own, rtl3 ECO | open (group strips) |
+| DRC | kit deck, nothing beyond a stock block | 7 markers of M9.W.5 (bump straps) | sign-off, rtl3 ECO | open |
+| LVS | every pin on its net | passes (metal traced; the kit has no LVS deck) | sign-off, rtl3 ECO | met |
+| Coverage | 90% of lines and branches | 100% and 100%, in CI | CI | met |
+| Size | 98,000 cells at most (locked ceiling) | 46,553 synthesised, 57,620 placed | sign-off, rtl3 | met |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its slang front end,
-Verilator, Icarus Verilog and Python 3. `.ci/run` installs the Debian packages
-that the scripts call.
+Verilator, Icarus Verilog, ImageMagick (for the committed picture only) and
+Python 3. `.ci/run` installs the Debian packages that the scripts call.
 
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: sign-off of the design, bench, coverage and mutants; the model's unit tests; the directed cases against the model; the coherent rate sweep at NUM_BINS 16, 32 and 40; the flow through global placement with its tool checks; `signoff run --early` on that placement; the floorplan and scan targets | about 25 min |
-| `make place` | synthesis, floorplan and placement into `build/flow/bins32` | about 35 min |
-| `make signoff` | the whole flow from a clean checkout to the ECO database and the hand-off views, then `signoff run signoff/bude_wcl.toml` and the project's own checks | several hours |
+| `make place` | synthesis, floorplan and placement into `build/flow/bins32` | about 30 min |
+| `make cts`, `make route`, `make final`, `make eco`, `make views` | the later stages, each rebuilt only when the stage before it is newer | 20, 60, 10, 20 and 10 min |
+| `make signoff` | the whole flow from a clean checkout to the ECO database and the hand-off views, then `signoff run signoff/bude_wcl.toml` and the project's own checks | about 4 hours |
 
+`make signoff` has not run end to end in one invocation; its stages ran one
+by one for run rtl3 (the stage commands are in the run records).
 `build/` holds every result and is not committed. The checks that the project
 writes itself are listed in `checks/README.rst`.
