@@ -145,17 +145,48 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbos
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch. The wires of the nets that it names are
-# destroyed as well, and the route runs again.
+# that the repair did not touch. Its message names the pin, and only in the
+# router's output, so that output is kept: the wires of the nets on the pins
+# that it names are destroyed as well, and the route runs again. In run rtl4
+# the first attempt stopped so on a scan enable pin beside new hold buffers.
+proc nets_of_stuck_pins {block output} {
+  set names {}
+  foreach {match name} [regexp -all -inline {net (\S+)} $output] {
+    lappend names $name
+  }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    if {![regexp {^(.*)/([^/]+)$} $pin match inst_name mterm_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $mterm_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {!$failed} {
     break
   }
-  set stuck [regexp -all -inline {net (\S+)} $message]
-  if {$attempt == 3 || ![string match "*DRT-1231*" $message] || ![llength $stuck]} {
+  set stuck [nets_of_stuck_pins $block $output]
+  puts "ECO: route attempt $attempt stopped ($message); wires destroyed on [llength $stuck] nets: $stuck"
+  if {$attempt == 3 || ![string match "*DRT-1231*" "$message $output"] || ![llength $stuck]} {
     error $message
   }
-  destroy_wires $block [lmap {match name} $stuck {set name}]
+  destroy_wires $block $stuck
 }
 
 # ----------------------------------------------------------------------------
