@@ -77,3 +77,16 @@ passes (617 shifts a chain, both patterns held by every register); SLVT share
 0.8 um at their cuts after the tree's legalisation; the four-state reset
 check fails on ``scan_out``, which follows the last register of each chain
 (a data register without reset) and is unknown in all 24 cycles after reset.
+
+Pictures
+========
+
+``runs/routed_layout.png`` is ``scripts/layout_picture.tcl`` on this ECO
+database (``DB=.../6_1_eco.odb OUT=... QT_QPA_PLATFORM=offscreen openroad
+-gui -no_splash -exit scripts/layout_picture.tcl``), reduced to 64 colours
+with ImageMagick (``convert layout.png -colors 64``). ``runs/ir_peak_VDD.png``,
+``ir_peak_VSS.png``, ``ir_shift_VDD.png`` and ``ir_shift_VSS.png`` are the
+maps that ``checks/ir_drop.sh ODB=.../6_1_eco.odb`` wrote for this database
+(peak 1.42% VDD and 1.76% VSS, shift 0.73% and 0.67%, at 1.25 times, with
+the requirement's SRAM figures; estimates, since the SRAM views are typical
+only). The scale of every map runs from 0 to 3% of 0.63 V.

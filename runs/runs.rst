@@ -36,6 +36,9 @@ rtl2     route, sign-off              f1beff3  -159.3    -135.5    -15.1      0 
 rtl3     placement, 80 ps margin      110ae15  0.0       0.0       -          -         -    -           `banked stall chain`_
 rtl3     clock tree                   110ae15  +1.6      0.0       +3.0       -         -    -           `banked stall chain`_
 rtl3     route, ECO, sign-off         5c7bf57  -15.8     -0.02     -3.1       0         0/7  8,417       `rtl3 route and ECO`_
+rtl4     placement, M9 of 2 um        8ee7fad  0.0       0.0       -          -         -    -           `rtl4 M9 straps`_
+rtl4     clock tree                   8ee7fad  +2.3      0.0       +3.0       -         -    -           `rtl4 M9 straps`_
+rtl4     route, final                 8ee7fad  -39.7     -0.30     -          0         0    -           `rtl4 M9 straps`_
 =======  ===========================  =======  ========  ========  =========  ========  ===  ==========  =========================
 
 .. _synthesis sizing: 2026-12-20-synthesis-sizing.rst
@@ -45,4 +48,5 @@ rtl3     route, ECO, sign-off         5c7bf57  -15.8     -0.02     -3.1       0 
 .. _banked stall chain: 2026-12-20-banked-stall-chain.rst
 .. _first routed sign-off: 2026-12-20-first-routed-signoff.rst
 .. _rtl3 route and ECO: 2026-12-20-rtl3-routed-eco.rst
+.. _rtl4 M9 straps: 2026-12-20-rtl4-m9-straps.rst
 

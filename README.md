@@ -51,7 +51,11 @@ Open (`signoff/pending`):
   from the kit's typical-only Liberty (66.7 of 104.0 mW); by the
   requirement's SRAM figures the project's check reads 1.76% at 1.25 x peak.
 * The kit deck finds M9.W.5 on the 20 um bump straps of run rtl3. The grid
-  now lays 2 um straps; run rtl4 rebuilds the database with them.
+  now lays 2 um straps: run rtl4, rebuilt with them, routed with no
+  violation and the deck finds no M9.W.5 on its final database, but its ECO
+  stopped on a pin without an access point (DRT-1231). The ECO script now
+  clears the nets on such pins; rtl4's ECO database and its full sign-off
+  are the next step, and would replace rtl3 as the hand-off.
 * One clock pin has 60.032 ps of slew against 60 ps at TT.
 * `scan_out` is unknown after reset in the four-state netlist simulation,
   since each chain ends on a data register without reset.
@@ -81,7 +85,7 @@ Open (`signoff/pending`):
 | Static IR drop, 1.25 x shift | 3% per rail | own: 0.73% VDD, 0.67% VSS (estimate) | rtl3 ECO | met (estimate) |
 | SLVT share | 35% of cells at most | 1.87% | own, rtl3 ECO | met |
 | Scan chains | 16, four per group, balanced within 2% | 16 of 617 (0.00%); shift simulation passes; groups overlap by up to 0.8 um | own, rtl3 ECO | open (group strips) |
-| DRC | kit deck, nothing beyond a stock block | 7 markers of M9.W.5 (bump straps) | sign-off, rtl3 ECO | open |
+| DRC | kit deck, nothing beyond a stock block | 7 markers of M9.W.5 (bump straps) on rtl3; none on rtl4's final database | sign-off, rtl3 ECO; `--only drc` on rtl4 | open |
 | LVS | every pin on its net | passes (metal traced; the kit has no LVS deck) | sign-off, rtl3 ECO | met |
 | Coverage | 90% of lines and branches | 100% and 100%, in CI | CI | met |
 | Size | 98,000 cells at most (locked ceiling) | 46,553 synthesised, 57,620 placed | sign-off, rtl3 | met |
@@ -101,6 +105,8 @@ Python 3. `.ci/run` installs the Debian packages that the scripts call.
 | `make signoff` | the whole flow from a clean checkout to the ECO database and the hand-off views, then `signoff run signoff/bude_wcl.toml` and the project's own checks | about 4 hours |
 
 `make signoff` has not run end to end in one invocation; its stages ran one
-by one for run rtl3 (the stage commands are in the run records).
+by one for runs rtl3 and rtl4 (the run records name the stage commands).
+CI (`.ci/run`) passed on a clean clone of commit 9df3183 with an empty HOME
+in 21 minutes.
 `build/` holds every result and is not committed. The checks that the project
 writes itself are listed in `checks/README.rst`.
