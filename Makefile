@@ -136,7 +136,8 @@ views: eco
 	done
 
 # Whole rebuild from RTL to views in a run folder of its own, then the
-# sign-off command with --record and the project's own checks side by side.
+# sign-off command with the release bars (--release, nothing may be open)
+# and --record, and the project's own checks side by side.
 # Every check runs, and any failure sets the exit status.
 CHECKS_DIR = $(CURDIR)/build/checks/$(RUN)
 
@@ -149,7 +150,7 @@ signoff:
 	$(MAKE) -k -j 2 signoff-run signoff-checks RUN=$(RUN)
 
 signoff-run:
-	signoff run signoff/bude_wcl.toml -D run=$(RUN) -D final=6_1_eco -j 8 --record
+	signoff run signoff/bude_wcl.toml -D run=$(RUN) -D final=6_1_eco -j 8 --release --record
 
 signoff-checks:
 	mkdir -p $(CHECKS_DIR)
