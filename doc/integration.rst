@@ -619,9 +619,9 @@ are listed in the following table.
      - State
      - Run
    * - Release bar
-     - ``signoff run --release`` has not been run on the release database;
-       the full run with ``--record`` passed
-     - none
+     - ``signoff run --release`` on the release database passed (28 checks);
+       its lock check read N/A, since that clone had no lock to compare
+     - release
    * - One invocation
      - ``make signoff`` ran from synthesis through the ECO stage in one
        invocation; the ECO route repair, the views, sign-off and the checks
@@ -668,3 +668,10 @@ are listed in the following table.
      - The Liberty views model ``func`` only, and one set of extraction
        rules serves every corner
      - release
+   * - Hold margin inside the block
+     - Hold slack in ``func`` at FF is +2.7 ps, judged on the block alone
+       with 8 ps of uncertainty. Timed flat inside the chip, with the chip's
+       wires on the ports and its own clock tree, internal hold can read a
+       few picoseconds worse; the chip's hold check has to include the
+       block, flat or by its FF view, and not rely on this margin
+     - sign-off, release

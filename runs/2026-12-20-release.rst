@@ -107,8 +107,25 @@ record                 written                         not written
 The VSS drop has 0.04 points of margin. Its worst node moved from staging
 macro 0 to a clock load cell in the south-east corner (210.9, 9.7 um), and
 VDD's to a clock leaf buffer at (101.6, 91.5 um). The deck ran on 49 of the
-die's 242 windows, as sign-off draws them. ``signoff run --release`` was not
-run on this database.
+die's 242 windows, as sign-off draws them.
+
+Release bars
+============
+
+``signoff run signoff/bude_wcl.toml -D run=signoff -D final=6_1_eco -j 8
+--release --out build/signoff/release`` ran on the same ECO database at
+commit 313329f (started 22:31, 57 min), in the same clone, so the lock check
+had no lock to compare::
+
+    PASS  slack        33 of 33 items passed, 282 s
+    PASS  drc          3 of 3 items passed, 1112 s
+    PASS  sdc          20 of 20 items passed, 3394 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... setup_slack_ns=0.01497 hold_slack_ns=0.00269 ... power_mw=103.18 ...
+    SIGNOFF PASS bude_wcl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+With the release bars every figure equalled the run with ``--record``, and
+the record check compared them with ``runs/signoff.csv`` (17 of 17).
 
 Project checks
 ==============

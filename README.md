@@ -35,7 +35,9 @@ What this release does not claim:
   (`flow/eco_route.tcl`, now part of `make eco`), the views, sign-off and the
   checks ran by their make targets on the same run folder. A full
   `make signoff` at 313329f has not run end to end.
-* `signoff run --release` has not been run on this database.
+* `signoff run --release` on this database gave SIGNOFF PASS (28 passed,
+  record 17 of 17 against `runs/signoff.csv`), but from a clone without the
+  lock, so the lock check read N/A there.
 * Static drop on VSS has 0.04 points of margin at sign-off (2.36% against
   2.4%), and every drop figure rests on the kit's typical-only SRAM view, as
   do the paths to and from the macros.
