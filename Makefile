@@ -162,7 +162,7 @@ signoff-checks:
 	checks/reset_xcheck.sh || status=1; \
 	checks/reset_xcheck.sh NETLIST=$(VIEWS_DIR)/bude_wcl.v || status=1; \
 	checks/scan_shift.sh NETLIST=$(VIEWS_DIR)/bude_wcl.v CHAINS=$(RESULTS)/scan_chains.csv || status=1; \
-	ODB=$(RESULTS)/6_1_eco.odb openroad -exit -no_splash -no_init checks/floorplan.tcl || status=1; \
+	ODB=$(RESULTS)/6_1_eco.odb CHAINS=$(RESULTS)/scan_chains.csv openroad -exit -no_splash -no_init checks/floorplan.tcl || status=1; \
 	NETLIST=$(VIEWS_DIR)/bude_wcl.v openroad -exit -no_splash -no_init checks/vt_share.tcl || status=1; \
 	checks/ir_drop.sh ODB=$(RESULTS)/6_1_eco.odb OUT=$(CHECKS_DIR)/ir || status=1; \
 	checks/ir_drop.sh ODB=$(RESULTS)/6_1_eco.odb OUT=$(CHECKS_DIR)/ir_liberty SRAM_POWER=liberty \
