@@ -136,12 +136,14 @@ views: eco
 	done
 
 # Whole rebuild from RTL to views in a run folder of its own, then the
-# sign-off command with the release bars (--release, nothing may be open)
-# and --record, and the project's own checks side by side.
+# sign-off command with the release bars (--release, nothing may be open),
+# which compares the figures with runs/signoff.csv, and the project's own
+# checks side by side. The sign-off command writes that record only in a run
+# of its own: make signoff-record, after a change that moves the figures.
 # Every check runs, and any failure sets the exit status.
 CHECKS_DIR = $(CURDIR)/build/checks/$(RUN)
 
-.PHONY: signoff-run signoff-checks picture
+.PHONY: signoff-run signoff-record signoff-checks picture
 
 signoff: RUN = signoff
 signoff:
@@ -150,7 +152,10 @@ signoff:
 	$(MAKE) -k -j 2 signoff-run signoff-checks RUN=$(RUN)
 
 signoff-run:
-	signoff run signoff/bude_wcl.toml -D run=$(RUN) -D final=6_1_eco -j 8 --release --record
+	signoff run signoff/bude_wcl.toml -D run=$(RUN) -D final=6_1_eco -j 8 --release
+
+signoff-record:
+	signoff run signoff/bude_wcl.toml -D run=$(RUN) -D final=6_1_eco -j 8 --record --out build/signoff/record
 
 signoff-checks:
 	mkdir -p $(CHECKS_DIR)
