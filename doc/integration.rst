@@ -20,11 +20,13 @@ in the Bude-WCL interface description, and its design in the Bude-WCL block
 specification.
 
 The hand-off database is the ECO database of the release run (run folder
-``signoff``, RTL of 110ae15), built by ``make signoff`` from a clean checkout
+``signoff``, RTL of 110ae15). ``make signoff`` built it from a clean checkout
 of commit 80208cb, with the ECO route repaired in a session of its own
-(commit 313329f). Sign-off of that database gave SIGNOFF PASS (27 checks passed; lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable), and every
-check of the project passed on it. Every figure below names the run that made it,
+(commit 313329f), and again, the same database bit for bit, from a clean
+checkout of commit ac5449b in one invocation. ``signoff run --release`` on
+it gave SIGNOFF PASS (29 checks passed, lock and record among them;
+frozen, antenna, rebuilt, levels and faults not applicable), and every check
+of the project passed on it. Every figure below names the run that made it,
 and figures that a later run will change are kept in tables.
 
 ``make views`` writes the views from the ECO database of the run folder that
@@ -618,14 +620,12 @@ are listed in the following table.
    * - Item
      - State
      - Run
-   * - Release bar
-     - ``signoff run --release`` on the release database passed (28 checks);
-       its lock check read N/A, since that clone had no lock to compare
-     - release
    * - One invocation
-     - ``make signoff`` ran from synthesis through the ECO stage in one
-       invocation; the ECO route repair, the views, sign-off and the checks
-       then ran by their make targets on the same run folder
+     - ``make signoff`` at ac5449b ran from synthesis through the views and
+       the project's checks in one invocation; its sign-off step stopped
+       because it combined ``--release`` with ``--record``, and ran again by
+       ``make signoff-run`` at 3d22c30 on the same run folder (29 checks
+       passed)
      - release
    * - Static drop margin
      - Sign-off reads VSS 2.36% against 2.4% at a clock load cell in the
@@ -661,8 +661,8 @@ are listed in the following table.
    * - ECO route
      - The ECO's route in the session of the repair stopped twice on a pin
        without an access point and ended with violations in its own state;
-       the fresh session that follows found none on the database. ``make
-       signoff`` did not run in one invocation for this reason (section 1)
+       the fresh session that follows found none on the database. The
+       repeated run behaved the same way; the cause was not found
      - release
    * - Timing views
      - The Liberty views model ``func`` only, and one set of extraction

@@ -47,6 +47,7 @@ signoff  clock tree                   80208cb  -30.0     -0.07     0.0        - 
 signoff  global route                 80208cb  +20.2     0.0       +5.0       0         -    -           `release run`_
 signoff  route, final                 80208cb  -6.0      -0.04     -7.3       0         0    -           `release run`_
 signoff  ECO, route, sign-off         313329f  +15.0     0.0       +2.7       0         0/0  8,195       `release run`_
+signoff  make signoff, --release      ac5449b  +15.0     0.0       +2.7       0         0/0  8,195       `release repeated`_
 =======  ===========================  =======  ========  ========  =========  ========  ===  ==========  =========================
 
 .. _synthesis sizing: 2026-12-20-synthesis-sizing.rst
@@ -59,4 +60,5 @@ signoff  ECO, route, sign-off         313329f  +15.0     0.0       +2.7       0 
 .. _rtl4 M9 straps: 2026-12-20-rtl4-m9-straps.rst
 .. _closure trials: 2026-12-20-closure-trials.rst
 .. _release run: 2026-12-20-release.rst
+.. _release repeated: 2026-12-21-release-make-signoff.rst
 

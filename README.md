@@ -17,37 +17,45 @@ what chip integration needs in `doc/integration.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the ECO database of the release run, built from a clean
-checkout of commit 80208cb (RTL frozen at 110ae15) by `make signoff`, with the
-ECO route repaired by commit 313329f. **`signoff run signoff/bude_wcl.toml
---record` on it gave SIGNOFF PASS**: 27 checks passed, and lock, frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge. Every check
-of the project passed on the same database. `signoff/pending` holds only the
-two rows of the early run on CI's placed database, whose scan clocks reach no
-register until the group clock multiplexers are inserted at the clock tree
-stage.
+Release 1.0 is the ECO database that `make signoff` built from a clean
+checkout of commit ac5449b (RTL frozen at 110ae15) in one invocation, from
+synthesis through the views and the project's checks (run folder `signoff`,
+record `runs/2026-12-21-release-make-signoff.rst`). It is the database of the
+first release run at 80208cb (record `runs/2026-12-20-release.rst`) bit for
+bit. **`signoff run signoff/bude_wcl.toml --release` on it gave SIGNOFF
+PASS**: 29 checks passed, among them lock (2 of 2) and record (17 of 17
+against `runs/signoff.csv`); frozen, antenna, rebuilt, levels and faults had
+nothing to judge. Every check of the project passed on the same database.
+`signoff/pending` holds only the two rows of the early run on CI's placed
+database, whose scan clocks reach no register until the group clock
+multiplexers are inserted at the clock tree stage.
 
 What this release does not claim:
 
-* `make signoff` ran from synthesis through the ECO stage in one invocation.
-  The ECO's route then stopped on pins without access points and left
-  violations in its own session, so the fresh-session route repair
-  (`flow/eco_route.tcl`, now part of `make eco`), the views, sign-off and the
-  checks ran by their make targets on the same run folder. A full
-  `make signoff` at 313329f has not run end to end.
-* `signoff run --release` on this database gave SIGNOFF PASS (28 passed,
-  record 17 of 17 against `runs/signoff.csv`), but from a clone without the
-  lock, so the lock check read N/A there.
+* The sign-off verdict did not come from the same make invocation. Its
+  sign-off step stopped with SIGNOFF ERROR, since it asked for `--release`
+  and `--record` together; commit 3d22c30 separates them
+  (`make signoff-record`), and `make signoff-run` then ran on the same run
+  folder. The record that it compares with was written by the first release
+  run from the same database.
+* The ECO's route stops twice on pins without access points (DRT-1231) in the
+  repair session and ends there with 3,396 violations, in both runs alike;
+  the fresh session (`flow/eco_route.tcl`) finds none. Why the repair
+  session's router keeps them was not found.
 * Static drop on VSS has 0.04 points of margin at sign-off (2.36% against
   2.4%), and every drop figure rests on the kit's typical-only SRAM view, as
   do the paths to and from the macros.
-* The figures come from runs at commits 80208cb and 313329f; later commits
-  change only documents and records.
+* Hold in `func` at FF has 2.7 ps of slack on the block alone.
+* The figures come from the runs at commits 80208cb and 313329f (first release
+  run) and ac5449b and 3d22c30 (this run); later commits change only
+  documents, the CI entry's environment defaults and how the checks name the
+  scan chain file.
 
 ## Targets and results
 
-All figures are from the release run (run folder `signoff`, record
-`runs/2026-12-20-release.rst`): "sign-off" is `signoff run` on its ECO
+All figures are from the release run (run folder `signoff`, records
+`runs/2026-12-20-release.rst` and `runs/2026-12-21-release-make-signoff.rst`,
+which rebuilt the same database): "sign-off" is `signoff run` on its ECO
 database, "own" the project's checks on the same database.
 
 | Target | Limit | Measured | Source | State |
@@ -85,10 +93,13 @@ installs the Debian packages that the scripts call.
 | `make ci` | the test command: sign-off of the design, bench, coverage and mutants; the model's unit tests; the directed cases against the model; the coherent rate sweep at NUM_BINS 16, 32 and 40; the flow through global placement with its tool checks; `signoff run --early` on that placement; the floorplan and scan targets | about 21 min |
 | `make place` | synthesis, floorplan and placement into `build/flow/bins32` | about 25 min |
 | `make cts`, `make route`, `make final`, `make eco`, `make views` | the later stages, each rebuilt only when the stage before it is newer | 8, 85, 10, 60 and 10 min |
-| `make signoff` | from a clean checkout: the flow to the ECO database, the hand-off views in `build/views`, then `signoff run --record` and the project's checks side by side, the IR maps and the layout picture | about 4.5 hours |
+| `make signoff` | from a clean checkout: the flow to the ECO database, the hand-off views in `build/views`, then `signoff run --release` and the project's checks side by side, the IR maps and the layout picture | about 4.5 hours (3.3 to the views, then about 1 for sign-off beside the checks) |
+| `make signoff-record RUN=signoff` | `signoff run --record` on the run's ECO database, which rewrites `runs/signoff.csv`; only after a change that moves the figures | about 1 hour |
 
-CI (`.ci/run`) passed on a clean clone of commit 14c597e with an empty HOME
-in about 21 minutes; later commits change only documents.
+CI (`.ci/run`) passed on a clean clone of commit 84d97d9 with an empty HOME
+and a bare environment (`env -i` with PATH only) in about 21 minutes; later
+commits change the sign-off step of `make signoff`, how the checks name the
+scan chain file, and documents.
 The checks that the project writes itself are listed in `checks/README.rst`.
 `build/` holds every result and is not committed. The runs and their records
 are listed in `runs/runs.rst`.
