@@ -96,10 +96,9 @@ installs the Debian packages that the scripts call.
 | `make signoff` | from a clean checkout: the flow to the ECO database, the hand-off views in `build/views`, then `signoff run --release` and the project's checks side by side, the IR maps and the layout picture | about 4.5 hours (3.3 to the views, then about 1 for sign-off beside the checks) |
 | `make signoff-record RUN=signoff` | `signoff run --record` on the run's ECO database, which rewrites `runs/signoff.csv`; only after a change that moves the figures | about 1 hour |
 
-CI (`.ci/run`) passed on a clean clone of commit 84d97d9 with an empty HOME
-and a bare environment (`env -i` with PATH only) in about 21 minutes; later
-commits change the sign-off step of `make signoff`, how the checks name the
-scan chain file, and documents.
+CI (`.ci/run`) passed on a clean clone of commit 8b1e8e2 with an empty HOME
+and a bare environment (`env -i` with PATH only) in 22 minutes; later commits
+change only documents.
 The checks that the project writes itself are listed in `checks/README.rst`.
 `build/` holds every result and is not committed. The runs and their records
 are listed in `runs/runs.rst`.
