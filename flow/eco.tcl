@@ -88,7 +88,12 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 source [file join [file dirname [info script]] clock_slew.tcl]
 repair_clock_slew extracted
 set bound [list -max_iterations $::env(ECO_MAX_ITERATIONS)]
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$bound -verbose
+
+# No pin swaps: a swapped input has no wire in the extracted parasitics
+# until it is routed again, so the repair reads it as too fast. In the
+# release 1.1 run a swap on the AO21 behind a 40-load net read +20.7 ps
+# and routed at -2.3 ps.
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$bound -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$bound -verbose
 
 # Only new and resized cells move: every cell that kept its master and
