@@ -195,7 +195,7 @@ The findings are listed in the following table.
        repaired like any other hold path. The macro enables are forced low in
        shift, so the paths carry no data in silicon.
      - Sign-off hold in ``shift`` at FF, release 1.1 run: passed
-       (+2.1 ps at FF)
+       (+5.5 ps at FF)
    * - C2
      - Scan links between registers on different leaves see the tree's skew
        below the group mux and could need hold cells on several hundred links.
@@ -204,7 +204,7 @@ The findings are listed in the following table.
        most links stay inside one leaf. Hold is repaired and signed off in
        both modes.
      - Sign-off hold in ``shift`` at FF; ``scripts/hold_buffers.tcl`` (scan
-       input class, 255 of 1,424 on the release 1.1 database)
+       input class, 241 of 1,319 on the release 1.1 database)
    * - C3
      - The scan clock route from its pin to the group mux is not stated.
      - Minor
@@ -221,10 +221,10 @@ The findings are listed in the following table.
      - A second trunk stage (a buffer between each pair of group muxes) puts
        the registers one stage later: 46.1 ps at the tree on release 1.0's
        placed database, at the cost of 30 ps of insertion at SS. Not enough
-       once routed: 27.1 ps at FF on the release 1.1 database, where 78 hold
-       cells stand in front of the macro inputs. Open.
+       once routed: 38.8 ps at FF on the release 1.1 database, where the macro
+       inputs meet hold with the repair's hold cells in front of them. Open.
      - Tree report (least offset, 48.3 ps at the tree);
-       ``scripts/clock_report.tcl`` (27.1 ps at FF on the release 1.1
+       ``scripts/clock_report.tcl`` (38.8 ps at FF on the release 1.1
        database); sign-off hold at the macro inputs in ``func`` at FF:
        passed
    * - C5
@@ -255,8 +255,9 @@ The findings are listed in the following table.
        gated and ungated registers at both corners, and the skew over all
        registers is a target of this release.
      - Tree report (arrivals by branch class); ``scripts/clock_report.tcl``
-       skew at SS and FF: 61.0 and 43.2 ps on the release 1.1 database,
-       above release 1.0's. Open
+       skew at SS and FF: 50.7 and 35.7 ps on the release 1.1 database,
+       against 50.7 and 40.7 ps on release 1.0's and 41.3 and 34.8 ps at its
+       tree. Open
    * - C9
      - A tree that needs no padding still needs hold cells, and the trial's
        hold repair left setup at -10.7 ps on 48 endpoints before routing.
@@ -264,7 +265,7 @@ The findings are listed in the following table.
      - The hold cells are a target of this release (1,500 at most, tree and
        ECO). Setup is repaired after global routing and by the ECO, as before.
      - ``scripts/hold_buffers.tcl`` on the tree and ECO databases (835 and
-       1,424); sign-off setup at SS, release 1.1 run: +13.8 ps
+       1,319); sign-off setup at SS, release 1.1 run: +18.1 ps
    * - C10
      - Paths between groups share only the trunk, so they carry more derate
        than paths inside a group, and the group means are balanced at SS only.
@@ -272,7 +273,7 @@ The findings are listed in the following table.
      - The second trunk stage balances the pairs of groups by placement (group
        means within 5.3 ps at SS and 6.8 ps at FF at the tree); sign-off times
        every such path with the derate.
-     - Tree report (spread of the group means at both corners, 12.8 and 8.0
+     - Tree report (spread of the group means at both corners, 10.4 and 5.4
        ps on the release 1.1 database); sign-off setup at SS and hold at FF
    * - C11
      - ``scan_en`` selects the clock at every mux and is held constant in both

@@ -20,12 +20,12 @@ in the Bude-WCL interface description, and its design in the Bude-WCL block
 specification.
 
 The hand-off database is that of release 1.0 (commit ac5449b, RTL of
-110ae15), which signed off. Release 1.1 replaces its clock tree; its ECO
-database (run folder ``signoff``: ``make signoff`` from a clean checkout of
-178d910 through the final stage, with the final stage's renaming step and
-the ECO run again at d322921) is not signed off, because ``signoff run
---release`` failed its clock slew at TT (61.4 ps against 60 ps at two
-register clock pins); every other check passed. Sections 3.1, 3.2 and 4 give
+110ae15), which signed off. Release 1.1 replaces its clock tree. Its
+database is the final database of ``make signoff`` from a clean checkout of
+6742265 (run folder ``signoff``) with the ECO stage run again at d6ea66c,
+and ``signoff run --release`` on it gave SIGNOFF PASS. No single ``make
+signoff`` invocation has built that database yet, so release 1.0 stays the
+hand-off database until one does. Sections 3.1, 3.2 and 4 give
 release 1.1's figures. The figures of other sections that name the release
 run are release 1.0's; release 1.1 keeps the pins and the outline and
 changes the clock tree and what follows it (hold cells, the scan order by
@@ -263,8 +263,8 @@ their own, ahead of the trunk, so that the macro clock pins see the edge
 before the registers that launch into them. Each scan clock enters through a
 buffer beside its pin.
 
-Release 1.1, which is not signed off yet, replaces that tree with the
-designed tree of specification sections 3.1 and 3.2: a trunk of two
+Release 1.1, which signs off but is not yet the hand-off database,
+replaces that tree with the designed tree of specification sections 3.1 and 3.2: a trunk of two
 ``BUFx24`` stages feeds the four multiplexers, and behind each a driver,
 roots, branches and leaf drivers bring every register to exactly seven
 stages from the pin, with the clock gates cloned to the leaf level. The
@@ -305,27 +305,27 @@ port budgets take as their reference and which sign-off reports as
 ==================================================  ============  ======================  ============  ======================
 Figure                                              1.0 tree      1.0 sign-off            1.1 tree      1.1 sign-off
 ==================================================  ============  ======================  ============  ======================
-``clk`` mean arrival, all registers, SS             438.6         433.7                   314.6         309.9
-``clk`` mean arrival, all registers, TT             -             322.5                   -             237.8
-``clk`` mean arrival, all registers, FF             261.3         259.4                   199.6         196.1
-``clk`` mean arrival, port registers, SS, TT, FF    -             424.9, 316.2, 254.6     -             308.5, 236.4, 194.8
-Spread of the four group means, SS                  7.0           -                       4.4           12.8
-Skew over all registers, SS                         41.3          50.7                    47.3          61.0
-Skew over all registers, FF                         34.8          40.7                    34.7          43.2
-Skew of the port registers, SS, TT, FF              -             24.3, 21.9, 21.1        -             61.0, 49.6, 43.2
-Least register-file clock offset, FF                64.8          -                       48.3          27.1
-Least register-file clock offset, SS                102.3         -                       84.3          54.1
+``clk`` mean arrival, all registers, SS             438.6         433.7                   314.6         312.4
+``clk`` mean arrival, all registers, TT             -             322.5                   -             239.9
+``clk`` mean arrival, all registers, FF             261.3         259.4                   199.6         197.9
+``clk`` mean arrival, port registers, SS, TT, FF    -             424.9, 316.2, 254.6     -             311.4, 239.0, 197.0
+Spread of the four group means, SS                  7.0           -                       4.4           10.4
+Skew over all registers, SS                         41.3          50.7                    47.3          50.7
+Skew over all registers, FF                         34.8          40.7                    34.7          35.7
+Skew of the port registers, SS, TT, FF              -             24.3, 21.9, 21.1        -             50.7, 40.1, 34.1
+Least register-file clock offset, FF                64.8          -                       48.3          38.8
+Least register-file clock offset, SS                102.3         -                       84.3          64.8
 ==================================================  ============  ======================  ============  ======================
 
 Of release 1.0's 439 ps at SS, about 67 ps are the ``clk`` port's driver and
 pin, 90 ps the trunk, 49 ps the group multiplexer, about 110 ps the delay
 buffers with which the tree builder balanced the ungated registers against
 the gated branches, and 180 ps the group tree (run rtl4, whose tree has the
-same structure). Of release 1.1's 310 ps at SS, 21.5 ps are the port and
-pin, 109.0 ps the trunk, 28.3 ps the multiplexer, 121.6 ps the group tree
-and 29.6 ps the clock gates, averaged over all registers. The chip's tree
+same structure). Of release 1.1's 312 ps at SS, 21.4 ps are the port and
+pin, 111.3 ps the trunk, 28.4 ps the multiplexer, 121.6 ps the group tree
+and 29.7 ps the clock gates, averaged over all registers. The chip's tree
 sees the ``clk`` pin as one sink with this insertion delay. In release 1.1
-the port registers are spread over 61 ps at SS, against 24.3 ps in 1.0.
+the port registers are spread over 50.7 ps at SS, against 24.3 ps in 1.0.
 
 The Liberty views give the ``clk`` pin the clock tree's delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), listed in
@@ -334,9 +334,9 @@ the following table in ps, from the release 1.1 views.
 ========  ======================  ======================
 Corner    min_clock_tree_path     max_clock_tree_path
 ========  ======================  ======================
-slow      179.9                   314.4
-typical   137.7                   248.4
-fast      115.3                   210.4
+slow      183.1                   307.8
+typical   139.3                   242.0
+fast      116.4                   205.5
 ========  ======================  ======================
 
 Sign-off holds the port registers to within 44.45 ps of their mean arrival in
@@ -446,7 +446,7 @@ bump sites. Drop in the package, the bumps and anything else ahead of the bump
 sites adds to the block's figure.
 
 The block's drop figures are listed in the following table, for the ECO
-database of release 1.1 (run folder ``signoff``). The project's IR check works
+database of release 1.1 described in section 1. The project's IR check works
 at SS 0.63 V and takes each SRAM at 2.0 mW with both ports busy and 0.2 mW
 idle, as the requirement states, or at its kit Liberty's power where marked.
 Sign-off works at 0.7 V and takes the SRAM power from the kit's typical-only
@@ -455,11 +455,11 @@ Liberty. All figures are estimates, since they rest on that SRAM view.
 =============================================================  =========  ======  ======  ======
 Case                                                           Power      VDD     VSS     Limit
 =============================================================  =========  ======  ======  ======
-Peak, 1.25 x workload, SRAMs at 2.0 mW (project check)         64.17 mW   1.62%   2.09%   3%
-Shift, 1.25 x average over the scan period (project check)     27.82 mW   0.88%   0.86%   3%
-Shift, one group in a 1 ns interval, not judged (project)      38.01 mW   3.19%   3.18%   -
-Peak, 1.25 x workload, SRAMs at the Liberty's power (project)  114.76 mW  2.29%   3.34%   -
-Workload, 1.0 x, SRAM power from the kit Liberty (sign-off)    96.09 mW   1.81%   2.30%   2.4%
+Peak, 1.25 x workload, SRAMs at 2.0 mW (project check)         64.11 mW   1.62%   2.09%   3%
+Shift, 1.25 x average over the scan period (project check)     27.73 mW   0.89%   0.86%   3%
+Shift, one group in a 1 ns interval, not judged (project)      37.85 mW   3.21%   3.20%   -
+Peak, 1.25 x workload, SRAMs at the Liberty's power (project)  114.70 mW  2.29%   3.34%   -
+Workload, 1.0 x, SRAM power from the kit Liberty (sign-off)    96.00 mW   1.81%   2.30%   2.4%
 =============================================================  =========  ======  ======  ======
 
 By the project's check the block leaves 0.91 points of the 3% on VSS at 1.25

@@ -141,6 +141,17 @@ leaf drivers are then sized to the mean arrival at their loads at SS, each
 among the sizes of its own input capacitance so that a new size does not move
 the drivers beside it.
 
+After the tree's hold repair every clock driver whose registers see more
+than 65 ps of slew at SS is grown by one size, until none is over (the
+sign-off limit is 60 ps at TT). A clock gate that is still over at
+``ICGx5`` is split instead of grown. A clone with the same enable and test
+enable takes the registers on one side of their median, and both gates
+start again at ``ICGx4``. The ECO sees the routed wires, about 6 ps slower
+at SS than the placement estimate, and can only resize, so it keeps the
+three DC gate sizes up to ``ICGx8DC`` in hand. In the release run the tree
+split 11 gates, the six odd-lane gates that had failed the limit in the
+first run among them.
+
 The arrival at the output of each stage, averaged over the registers, is
 listed in the following table, in ps, from the tree stage of the release
 run (placement parasitics, after the tree's hold repair). The register clock pins
@@ -183,13 +194,14 @@ buffer goes in after the multiplexer only while the least offset at FF stays
 above 60 ps. In the release run the least offset at the tree was 48.3 ps at
 FF and 84.3 ps at SS, and no delay buffer went in. With one trunk stage
 instead of two it was 28.6 ps at FF. On the routed release database it is
-27.1 ps at FF (``g_staging[7]``, flow extraction), so the rule is not met.
-The path's two long wires, from the multiplexer to the row root and from the
-root to the half-row buffer, take 36.5 ps of the 146.6 ps to a write clock
-pin at FF, more than their placement estimate. The macro inputs meet hold
-with the hold cells that the repair puts in front of them (78 on the release
-database). The register-file path shares only the ``clk`` pin with the
-registers, so the 5% derate takes more of the offset at sign-off.
+38.8 ps at FF and 64.8 ps at SS (``scripts/clock_report.tcl`` with sign-off's
+parasitics), so the rule is not met. In the first release run it was
+27.1 ps at FF, and the path's two long wires, from the multiplexer to the
+row root and from the root to the half-row buffer, took 36.5 ps of the
+146.6 ps to a write clock pin at FF, more than their placement estimate.
+The macro inputs meet hold at sign-off with the hold cells that the repair
+puts in front of them. The register-file path shares only the ``clk`` pin
+with the registers, so the 5% derate takes more of the offset at sign-off.
 
 4 Ingress pipeline
 ==================
@@ -603,7 +615,7 @@ The macro Liberty is typical only, with 218 ps clock to output and 50 ps setup
 and hold at every corner, so sign-off derates the macros by 10%. The 50 ps hold
 on some 2,000 macro input pins is met with useful skew and hold cells. The macro clock
 pins must arrive at least 45 ps before their launching registers at FF
-(section 3.2), which the release misses (27.1 ps). At SS they lead by more
+(section 3.2), which the release misses (38.8 ps). At SS they lead by more
 (84 ps and up at the tree), and the
 write paths keep over 400 ps of setup slack there. The channels in front of
 the macros keep room for the residual hold cells.

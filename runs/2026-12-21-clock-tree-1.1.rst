@@ -197,10 +197,10 @@ that the check of commit ef109de does not cover::
   [ERROR DRT-1231] Pin ingress_buffer.g_entry\[1\].entry_q\[10\]$_DFF_P_/D does not have access point
   ECO: route attempt 1 stopped (DRT-1231); wires destroyed on 1 nets: net1009
 
-Release run
-===========
+First release run
+=================
 
-``make signoff`` ran from a clean checkout of 178d910 (run folder
+``make signoff`` (run 1) ran from a clean checkout of 178d910 (run folder
 ``signoff``, eight threads). From synthesis through the final stage it
 repeated trial t3 figure for figure: the same tree report, 153 hold buffers
 after global routing, 609,742 vias. A second run from a clean checkout of
@@ -289,78 +289,153 @@ the IR check (1.62% on VDD and 2.09% on VSS at 1.25 times peak, the worst
 at the register-file half-row buffers). The IR estimate at the kit Liberty's
 SRAM power, which is not judged, reads 3.34% on VSS, as in release 1.0.
 
+Second release run: split clock gates
+=====================================
+
+Commit 6742265 splits a clock gate at the tree instead of growing it once
+it is over the 65 ps slew target at SS at ``ICGx5`` or larger
+(``flow/clock_slew.tcl``, specification section 3.1). Run on the placed
+database of the first release run, the tree stage split 11 gates and met
+the target in three passes, with insertion, skew, the register-file offset
+and the 835 hold buffers as before::
+
+  Clock slew: compaction_crossbar.g_odd\[2\].odd_gate.icg split, 14 of 27 registers to compaction_crossbar.g_odd\[2\].odd_gate.icg_split0
+  Clock slew: pass 1, worst 114.5 ps at a register clock pin, 118 drivers over 65 ps, 108 resized, 10 split
+  Clock slew: pass 2, worst 78.9 ps at a register clock pin, 13 drivers over 65 ps, 12 resized, 1 split
+  Clock slew: pass 3, worst 64.9 ps at a register clock pin, 0 drivers over 65 ps, 0 resized, 0 split
+
+``make signoff`` (run 2) then ran in one invocation from a clean checkout of
+6742265 (run folder ``signoff``, eight threads, 4 hours 13 minutes with
+sign-off). Its placed database was bit for bit that of the first release
+run. The global route had no overflow and left +20.5 ps of setup after its
+repair with 135 hold buffers. The detailed route ended clean after nine
+iterations (540,086 um, 608,584 vias). The final database read -1.3 ps of
+setup at SS and -2.0 ps of hold at FF, since the renaming step now extracts
+again. The ECO grew four clock drivers to meet 65 ps at SS with the routed
+wires, added 349 hold buffers, and routed once to 0 violations, with no
+stop on DRT-1231 (648 nets with wire ends on gcell lines rerouted)::
+
+  Clock slew: pass 5, worst 65.0 ps at a register clock pin, 0 drivers over 65 ps, 0 resized, 0 split
+  [INFO RSZ-0032] Inserted 349 hold buffers.
+  After the ECO, corner slow ... bin_state.pending[15]$_SDFF_PP0_/D ... -2.3 (VIOLATED)
+
+Sign-off failed on setup only: the clock slew now passes, and one path
+misses by 2.2 ps at SS in ``func``::
+
+  fail setup/func/SS: -0.002233 ns (at least 0), bin_classifier.f_count[0]$_DFFE_PP_/QN to bin_state.pending[15]$_SDFF_PP0_/D; 1 of 21288 endpoints miss
+
+The ECO's setup repair had swapped the inputs of ``_65441_`` (an
+``AO21x1``) behind the 40-load net of ``place9874``. The swapped input has
+no wire in the extracted parasitics until it is routed again, so the repair
+read the path at +20.7 ps. Rerouted, the wire to the new pin took 60.4 ps
+against 50.4 ps to the old one, with a 187 ps edge, and the cell 9.5 ps
+more. Commit d6ea66c leaves pin swaps out of the ECO's setup repair.
+
+Third release run: ECO without pin swaps
+========================================
+
+The ECO stage of d6ea66c (run 3) ran on the final database of run 2 (eight
+threads, a folder of its own). It resized 64 cells (58 by Vt) and
+added the same 349 hold buffers, routed once to 0 violations, and read
++18.0 ps of setup at SS and +5.5 ps of hold at FF by the flow's extraction.
+The stages before the ECO do not change between 6742265 and d6ea66c, so this
+database is the one that ``make signoff`` at d6ea66c builds, but it was not
+built by one invocation.
+
+``make -o eco views`` and then ``make signoff-run signoff-checks`` ran in a
+checkout of d6ea66c on that database (``signoff run --release``, with the
+record of run 1 in ``runs/signoff.csv``)::
+
+  PASS  slack        33 of 33 items passed, 334 s
+  PASS  clocks       19 of 19 items passed, 2484 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS bude_wcl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +18.1 ps at SS in ``func`` and +131.1 ps in ``shift``, hold +5.5 ps
+at FF in both modes, and the clock slew at TT 51.2 ps at most. Every check
+of the project passed on the same database: bench, cases, coherent sweep,
+reset X checks on the RTL and the final netlist, the shift simulation of all
+16 chains, the floorplan check, the SLVT share (3.03%) and the IR check
+(1.62% on VDD and 2.09% on VSS at 1.25 times peak, the worst at the
+register-file half-row buffers). The IR estimate at the kit Liberty's SRAM
+power, which is not judged, reads 3.34% on VSS, as before.
+
 Before and after
 ================
 
 The clock figures of both releases are listed in the following table, in
-ps and mW, from ``scripts/clock_report.tcl`` on each release's ECO database
-with sign-off's parasitics, and from sign-off where marked.
+ps and mW, from ``scripts/clock_report.tcl`` on each ECO database with
+sign-off's parasitics, and from sign-off where marked. Release 1.1 is given
+for run 1 and for run 3, the release database.
 
-============================================  ========================  ========================
-Figure                                        1.0                       1.1
-============================================  ========================  ========================
-Mean arrival, all registers, SS / TT / FF     433.7 / 322.5 / 259.4     309.9 / 237.8 / 196.1
-Skew over all registers, SS / FF              50.7 / 40.7               61.0 / 43.2
-Spread of the group means, SS                 -                         12.8
-Least register-file clock offset, FF          -                         27.1
-Balancing buffers, dummy loads                56, 513                   none
-Group tree cells                              937                       217
-Clock gates (cells)                           102                       397 (clones)
-Hold cells, tree plus ECO                     about 3,150               1,424
-Clock group power, TT (timer)                 14.39                     7.03
-Group tree power, TT                          12.25                     3.98
-Register clock pin power, TT                  9.17                      9.07
-``power_mw`` (sign-off)                       103.18                    96.09
-Setup at SS / hold at FF (sign-off)           +15.0 / +2.7              +13.8 / +2.1
-Static IR, VDD / VSS (sign-off)               1.92% / 2.36%             1.81% / 2.30%
-============================================  ========================  ========================
+============================================  ========================  ========================  ========================
+Figure                                        1.0                       1.1, run 1                1.1, run 3
+============================================  ========================  ========================  ========================
+Mean arrival, all registers, SS / TT / FF     433.7 / 322.5 / 259.4     309.9 / 237.8 / 196.1     312.4 / 239.9 / 197.9
+Skew over all registers, SS / FF              50.7 / 40.7               61.0 / 43.2               50.7 / 35.7
+Spread of the group means, SS                 -                         12.8                      10.4
+Least register-file clock offset, FF          -                         27.1                      38.8
+Balancing buffers, dummy loads                56, 513                   none                      none
+Group tree cells                              937                       217                       217
+Clock gates (cells)                           102                       397 (clones)              408 (clones and splits)
+Hold cells, tree plus ECO                     about 3,150               1,424                     1,319
+Clock group power, TT (timer)                 14.39                     7.03                      6.95
+Group tree power, TT                          12.25                     3.98                      3.96
+Register clock pin power, TT                  9.17                      9.07                      9.07
+``power_mw`` (sign-off)                       103.18                    96.09                     96.00
+Setup at SS / hold at FF (sign-off)           +15.0 / +2.7              +13.8 / +2.1              +18.1 / +5.5
+Clock slew at TT (sign-off)                   49.5                      61.4                      51.2
+Static IR, VDD / VSS (sign-off)               1.92% / 2.36%             1.81% / 2.30%             1.81% / 2.30%
+============================================  ========================  ========================  ========================
 
-The stages of the release 1.1 tree, from the same report, are listed in the
-following table, in ps: each stage's share of the mean arrival over all
-registers, and for the register-file clock the path's own mean delay to the
-macro clock pins.
+The stages of the release 1.1 tree on the run 3 database, from the same
+report, are listed in the following table, in ps: each stage's share of the
+mean arrival over all registers, and for the register-file clock the path's
+own mean delay to the macro clock pins.
 
 ==============================  =====  ========  ========  ==================================
 Stage                           Cells  SS        FF        Cell types
 ==============================  =====  ========  ========  ==================================
-Port driver and pin             -      21.5      10.9      -
-Trunk                           3      109.0     73.9      ``BUFx24``
-Group multiplexers              4      28.3      16.4      ``AO22x2``
-Group tree                      217    121.6     78.1      ``BUFx24``, ``BUFx12``, ``BUFx6f``
-Clock gates                     397    29.6      16.8      ``ICGx2`` to ``ICGx8DC``
-Register-file clock             35     202.0     131.6     SLVT ``AO22x2``, ``BUFx24``, ``ICGx8DC``
+Port driver and pin             -      21.4      10.9      -
+Trunk                           3      111.3     75.9      ``BUFx24``
+Group multiplexers              4      28.4      16.4      ``AO22x2``
+Group tree                      217    121.6     77.8      ``BUFx24``, ``BUFx12``, ``BUFx6f``
+Clock gates                     408    29.7      16.9      ``ICGx2`` to ``ICGx8DC``
+Register-file clock             35     199.9     128.3     SLVT ``AO22x2``, ``BUFx24``, ``ICGx8DC``
 ==============================  =====  ========  ========  ==================================
 
-The register-file path's two long wires, from the multiplexer to the row
-root and from the root to the half-row buffer, take 17.1 and 19.4 ps of the
-146.6 ps to ``g_staging[7]``'s write clock pin at FF (flow extraction of the
-final database), which is where the lead over the registers went.
+In the run 1 database the register-file path's two long wires, from the
+multiplexer to the row root and from the root to the half-row buffer, took
+17.1 and 19.4 ps of the 146.6 ps to ``g_staging[7]``'s write clock pin at FF
+(flow extraction of the final database), which is where the lead over the
+registers went. The same wires were not measured on the run 3 database.
 
 What failed or went unchecked
 =============================
 
-* Sign-off failed on the clock slew at TT (61.4 ps against 60 ps at two
-  pins behind the ``g_odd[2]`` gate clone), so release 1.1 is not signed
-  off and release 1.0 stays the hand-off database.
-* The skew over all registers (61.0 ps at SS, 43.2 ps at FF) is worse than
-  release 1.0's, and the register-file clock offset (27.1 ps at FF) is below
-  the 45 ps rule. Hold in ``func`` at FF is +2.1 ps, 0.6 ps below release
-  1.0's +2.7 ps. The register-file offset had two attempts (the SLVT path with
-  a row root midway, and the second trunk stage); the third, a wider rule or
-  upper layers on the two long wires, was not made.
-* The release database does not come from one ``make signoff`` invocation:
-  the ECO stage was run again at d322921 after the parasitics fault, on the
-  clean run's final database. No run from synthesis at d322921 was made.
-* The first run at 7cc8eb2 was stopped after its ECO; its database is not
-  kept. The first ECO log of the run at 178d910 was overwritten, because
-  ``make views`` runs the ECO again (the target has no stamp); its figures
-  above were read from it before.
-* The record was renewed with ``--only`` on six checks; the other figures
-  (bench, synthesis, outline) come from the RTL and floorplan, which did not
-  change.
+* Run 1 (178d910, ECO again at d322921) failed sign-off on the clock slew at
+  TT, and run 2 (6742265, one ``make signoff`` invocation) on one setup path
+  at SS. The release database (run 3) is run 2's final database with the
+  ECO stage of d6ea66c, so it was not built by one ``make signoff``
+  invocation, and release 1.0 stays the hand-off database until one is.
+* The record ``runs/signoff.csv`` was not renewed on the run 3 database. Its
+  record check passed 17 of 17 against the figures of run 1 (commit b28c46a).
+  A record run on the run 3 database was started and stopped after four of
+  its six checks, since the whole run did not fit in the time left.
+* The skew over all registers is worse than release 1.0's, and the
+  register-file clock offset is below the 45 ps rule (figures above). The
+  register-file offset had two attempts (the SLVT path with a row root
+  midway, and the second trunk stage); the third, a wider rule or upper
+  layers on the two long wires, was not made.
+* The first ECO log of run 1 was overwritten, because ``make views`` runs
+  the ECO again (the target has no stamp); its figures above were read from
+  it before.
 * The tree-stage sizing is done at SS only; the FF skew is read, not sized.
 * The trials A to F ran variants of the tree script that were not committed,
   except the one taken.
-* The check for wire ends on gcell lines reroutes every such net, 591 on the
-  release database, and not only those whose pin has no access point in the
-  tile; it was run on this one database only.
+* The check for wire ends on gcell lines reroutes every such net (648 on the
+  databases of runs 2 and 3), not only those whose pin has no access point
+  in the tile.
+* The ECO log's count of added cells is negative (-77,431), since the
+  fillers that it removes and places again are counted; the hold buffers
+  are counted by ``scripts/hold_buffers.tcl``.

@@ -60,6 +60,11 @@ signoff  global route                 178d910  +16.4     0.0       +5.0       0 
 signoff  route, final                 178d910  -32.6     -0.41     -1.3       0         0    -           `clock tree 1.1`_
 signoff  ECO, stale SPEF (stopped)    7cc8eb2  -16.8     -0.05     -5.0       -         -    -           `clock tree 1.1`_
 signoff  ECO, route, sign-off (1.1)   d322921  +13.8     0.0       +2.1       0         0/0  7,701       `clock tree 1.1`_
+signoff  clock tree, gates split      6742265  0.0       0.0       0.0        -         -    -           `clock tree 1.1`_
+signoff  global route                 6742265  +20.5     0.0       +5.0       0         -    -           `clock tree 1.1`_
+signoff  route, final                 6742265  -1.3      0.0       -2.0       0         0    -           `clock tree 1.1`_
+signoff  make signoff, --release      6742265  -2.2      0.0       +5.4       0         0/0  7,689       `clock tree 1.1`_
+signoff  ECO without pin swaps        d6ea66c  +18.1     0.0       +5.5       0         0/0  7,689       `clock tree 1.1`_
 =======  ===========================  =======  ========  ========  =========  ========  ===  ==========  =========================
 
 .. _synthesis sizing: 2026-12-20-synthesis-sizing.rst

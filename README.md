@@ -9,87 +9,96 @@ tags west from a return map of six SRAMs. The block is one flat level,
 `bude_wcl`, in ASAP7 at 1.125 GHz (889 ps at SS 0.63 V 100 C), with full scan
 on four staggered scan clocks.
 
-![Routed layout of release 1.1 (not signed off): cells grey, register files blue, M8 mesh and M9 bump straps red (VDD) and green (VSS)](runs/routed_layout.png)
+![Routed layout of the release 1.1 database (run 3 below): cells grey, register files blue, M8 mesh and M9 bump straps red (VDD) and green (VSS)](runs/routed_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review of its plan in `doc/design_review.rst`, and
 what chip integration needs in `doc/integration.rst`.
 
-## Release 1.1 (not signed off): designed clock tree
+## Release 1.1: designed clock tree
 
 Release 1.1 replaces the stock clock tree builder, its delay padding between
 gated and ungated branches and its dummy loads, with a designed tree
 (`flow/clock_tree.tcl`, specification sections 3.1 and 3.2). The RTL is
-unchanged (frozen at 110ae15). **Release 1.1 is not signed off, and release
-1.0 (commit ac5449b) stays the hand-off database.**
+unchanged (frozen at 110ae15). **Release 1.1 is signed off on the database
+described below, which was not built by one `make signoff` invocation, so
+release 1.0 (commit ac5449b) stays the hand-off database until one run from
+a clean checkout of d6ea66c or later repeats it.**
 
-The release 1.1 database is the ECO database of run folder `signoff`:
-`make signoff` from a clean checkout of 178d910 through the final stage, then
-the final stage's renaming step and the ECO run again at d322921 (`make eco`
-and `make -o eco views`, same checkout fast-forwarded), since the first ECO had repaired
-against parasitics that had lost the renamed tree cells (record
-`runs/2026-12-21-clock-tree-1.1.rst`, section "Release run"). The record
-`runs/signoff.csv` was renewed on that database (commit b28c46a), and
-`signoff run signoff/bude_wcl.toml --release` on it at b28c46a gave
-**SIGNOFF FAIL**: 28 checks passed, among them lock, record (17 of 17), slack,
-ir, drc, lvs, gatesim and goals, and `clocks` failed on the clock slew at TT,
-61.4 ps against the locked 60 ps at two register clock pins behind the
-odd-lane gate clone of `compaction_crossbar.g_odd[2]`, in both modes. Every
-check of the project passed on the same database (the IR estimate at the kit
-Liberty's SRAM power, which is not judged, reads 3.34% on VSS, as in 1.0).
-The slew miss was foreseen in the flow's own estimate (seven odd-lane
-`ICGx8DC` clones at up to 77.7 ps at SS, the kit's largest gate); the fix is
-to split those leaves so that no gate clone drives them alone, and it is not
-in this release.
+Three release runs were made (record `runs/2026-12-21-clock-tree-1.1.rst`):
+
+1. `make signoff` at 178d910, with the ECO run again at d322921: SIGNOFF
+   FAIL on the clock slew at TT (61.4 ps against 60 ps, two pins behind an
+   odd-lane `ICGx8DC` gate that could not grow).
+2. `make signoff` in one invocation from a clean checkout of 6742265, whose
+   tree splits such gates: the clock slew passed, and sign-off failed on one
+   setup path at SS in `func` (-2.2 ps), which the ECO's repair had read at
+   +20.7 ps after swapping the inputs of a gate. 28 checks passed.
+3. The ECO stage of d6ea66c, which leaves pin swaps out, run on the final
+   database of run 2 (eight threads), then `make -o eco views` and
+   `make signoff-run signoff-checks` in a checkout of d6ea66c: **SIGNOFF
+   PASS**, 29 checks passed, among them lock (3 of 3), record (17 of 17),
+   slack, clocks, ir, drc, lvs and gatesim; frozen, antenna, rebuilt, levels
+   and faults had nothing to judge. Every check of the project passed on the
+   same database.
+   The stages before the ECO are the same at 6742265 and d6ea66c, so this is
+   the database that `make signoff` at d6ea66c builds, but no single
+   invocation has built it. The record `runs/signoff.csv` was not renewed;
+   it holds the figures of run 1 (commit b28c46a).
 
 The targets of this release and the measured figures are listed in the
-following table. Sign-off figures are from the release run; "tree" figures
-from the tree stage log with placement parasitics; the skew and the clock
-network power from `scripts/clock_report.tcl` on the release database with
-sign-off's parasitics.
+following table. Sign-off figures are from run 3; "tree" figures from the
+tree stage log with placement parasitics; the skew, the register-file offset
+and the clock network power from `scripts/clock_report.tcl` on the run 3
+database with sign-off's parasitics.
 
 | Figure | 1.0 | 1.1 target | 1.1 | Measured by | State |
 |---|---|---|---|---|---|
-| `clk` mean arrival over all registers, SS | 433.7 ps | 320 ps at most | 309.9 ps | sign-off (`clock_arrival_clk_func`) | met |
-| Skew over all registers, SS / FF | 41.3 / 34.8 ps (tree), 50.7 / 40.7 ps (sign-off database) | no worse | 61.0 / 43.2 ps | `scripts/clock_report.tcl` | missed |
+| `clk` mean arrival over all registers, SS | 433.7 ps | 320 ps at most | 312.4 ps | sign-off (`clock_arrival_clk_func`) | met |
+| Skew over all registers, SS / FF | 41.3 / 34.8 ps (tree), 50.7 / 40.7 ps (sign-off database) | no worse | 50.7 / 35.7 ps | `scripts/clock_report.tcl` | met against 1.0's sign-off database, missed against its tree figures |
 | Padding between gated and ungated branches | four buffers, 113 ps | none | none: every register seven stages from the pin | tree report, specification 3.1 | met |
-| Hold repair cells, tree plus ECO | about 3,150 (2,202 + 948) | 1,500 at most | 1,424: 835 at the tree, 153 after global routing, 436 in the ECO | `scripts/hold_buffers.tcl` on the ECO database | met |
-| Hold, `func`, FF | +2.7 ps | no worse | +2.1 ps | sign-off | missed by 0.6 ps |
+| Hold repair cells, tree plus ECO | about 3,150 (2,202 + 948) | 1,500 at most | 1,319: 835 at the tree, 135 after global routing, 349 in the ECO | `scripts/hold_buffers.tcl` on the ECO database | met |
+| Hold, `func`, FF | +2.7 ps | no worse | +5.5 ps (shift +5.5 ps) | sign-off | met |
 | Static IR, VDD / VSS (limit 2.4%) | 1.92% / 2.36% | margin not smaller | 1.81% / 2.30% | sign-off | met (VSS margin 0.10 points, was 0.04) |
-| `power_mw` at the workload | 103.18 mW | not above 1.0 | 96.09 mW | sign-off goal | met |
-| Clock network power, TT | 14.39 mW (timer's clock group) | reported | 7.03 mW (timer's clock group); group tree 3.98 mW against 12.25 mW, clock gates 2.17 mW, balancing buffers and dummy loads none | `scripts/clock_report.tcl` | reported |
-| Register-file clock offset, FF | 64.8 ps (tree) | 45 ps at least | 48.3 ps at the tree, 27.1 ps on the ECO database | tree report | missed |
-| Clock slew (locked limit 60 ps at TT) | 49.5 ps | within the limit | 61.4 ps at TT at two pins | sign-off | **failed** |
+| `power_mw` at the workload | 103.18 mW | not above 1.0 | 96.00 mW | sign-off goal | met |
+| Clock network power, TT | 14.39 mW (timer's clock group) | reported | 6.95 mW (timer's clock group); group tree 3.96 mW against 12.25 mW, clock gates 2.17 mW, balancing buffers and dummy loads none | `scripts/clock_report.tcl` | reported |
+| Register-file clock offset, FF | 64.8 ps (tree) | 45 ps at least | 48.3 ps at the tree, 38.8 ps on the ECO database | tree report, `scripts/clock_report.tcl` | missed |
+| Clock slew (locked limit 60 ps at TT) | 49.5 ps | within the limit | 51.2 ps at TT | sign-off | met |
 
 What limits the missed figures:
 
-* Skew at SS. The leaf drivers are sized at SS within one input capacitance,
-  and a gated leaf (a clock gate clone) is still slower than a buffer leaf.
-  With extracted wires group 2 spreads over 50 ps at SS. Sizing the gated
-  leaves at both corners and splitting the widest odd-lane gate leaves, whose
-  `ICGx8DC` clones stay at 77.7 ps of slew at SS in the flow's own
-  estimate, are the next steps.
-* Register-file clock offset. The register-file path lost 21 ps of its lead
-  once routed. At FF its two long wires (multiplexer to row root and row root
-  to half-row buffer) take 36.5 ps of its 146.6 ps to a write clock pin, which
-  the placement estimate underrates. Two attempts were made (the SLVT path
-  with a row root midway, and the second trunk stage, 46.1 ps at the tree);
-  the third, a wider rule or upper layers on those two wires, was not. The macro inputs meet hold with the
-  hold cells that the repair adds in front of them (78 on the ECO database).
-* `make signoff` did not run in one invocation for this release: the ECO
-  parasitics fault was found in the release run, and no second build from
-  synthesis was run. The stages before the ECO are the clean run's.
+* Skew. Measured the same way on both sign-off databases, release 1.1 has
+  50.7 / 35.7 ps against release 1.0's 50.7 / 40.7 ps, but it is above the
+  41.3 / 34.8 ps that release 1.0's tree stage read with placement
+  parasitics. The leaf drivers are sized at SS within one input capacitance,
+  a gated leaf (a clock gate clone) is still slower than a buffer leaf, and
+  with extracted wires the group means spread over 10.4 ps at SS. Sizing the
+  gated leaves at both corners is the next step.
+* Register-file clock offset. The register-file path loses 9.5 ps of its
+  lead once routed (21 ps in run 1). In run 1 its two long wires (multiplexer
+  to row root and row root to half-row buffer) took 36.5 ps of its 146.6 ps
+  to a write clock pin at FF, which the placement estimate underrates. Two
+  attempts were made
+  (the SLVT path with a row root midway, and the second trunk stage, 46.1 ps
+  at the tree); the third, a wider rule or upper layers on those two wires,
+  was not. The macro inputs meet hold with the hold cells that the repair
+  adds in front of them.
+* The release database does not come from one `make signoff` invocation
+  (run 3 above).
 
 Also in this release:
 
+* The tree splits a clock gate that is over the slew target at `ICGx5` or
+  larger, rather than growing it (`flow/clock_slew.tcl`), and the ECO's
+  setup repair makes no pin swaps (`flow/eco.tcl`).
 * The ECO's route no longer stops on pins without access points
   (DRT-1231). A worker of the detailed router takes a pin into its tile when
   a wire end of the net lies on the pin there, edges included, and the first
   route leaves such ends on the tile edges of every one of its iterations,
   whose grids are offset from each other. `flow/eco.tcl` reroutes nets with
-  a wire end inside their own pin on any gcell line (591 nets); the release
-  ECO routed once to 0 violations. The fresh-session route
-  (`flow/eco_route.tcl`) stays in the stage.
+  a wire end inside their own pin on any gcell line (648 nets in runs 2 and
+  3); the ECO routed once to 0 violations in all three runs. The
+  fresh-session route (`flow/eco_route.tcl`) stays in the stage.
 * `flow/names.tcl` extracts the final database again after renaming the
   tree cells that share their net's name.
 * `scripts/clock_report.tcl` reports the clock network stage by stage, with
@@ -97,6 +106,9 @@ Also in this release:
   report simulations model the kit's DC clock gates.
 * `make views` runs the ECO again, since the `eco` target has no stamp; use
   `make -o eco views` to write views of an existing ECO database.
+
+The figures of this section come from runs 2 and 3 at 6742265 and d6ea66c.
+Later commits change only documents and runs records.
 
 ## Release 1.0
 
@@ -179,10 +191,10 @@ installs the Debian packages that the scripts call.
 | `make signoff` | from a clean checkout: the flow to the ECO database, the hand-off views in `build/views`, then `signoff run --release` and the project's checks side by side, the IR maps and the layout picture | about 4.5 hours (3.3 to the views, then about 1 for sign-off beside the checks) |
 | `make signoff-record RUN=signoff` | `signoff run --record` on the run's ECO database, which rewrites `runs/signoff.csv`; only after a change that moves the figures | about 1 hour |
 
-CI (`.ci/run`) passed on a clean clone of commit d322921 with an empty HOME
-and a bare environment (`env -i` with PATH only) in 22 minutes, beside two
-flow runs on the same machine; later commits change only documents, runs
-records and `runs/signoff.csv`, which CI does not read.
+CI (`.ci/run`) passed on a clean clone of commit 6742265 with an empty HOME
+and a bare environment (`env -i` with PATH only) in 23 minutes, beside a
+flow run on the same machine. Later commits change `flow/eco.tcl`, which CI
+does not run, documents and runs records.
 The checks that the project writes itself are listed in `checks/README.rst`.
 `build/` holds every result and is not committed. The runs and their records
 are listed in `runs/runs.rst`.
