@@ -66,6 +66,7 @@ ci: ci-function ci-implementation
 ci-function:
 	signoff run signoff/bude_wcl.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	cd model && python3 -m unittest
+	checks/macro_check.sh
 	tests/run_bench.sh cases
 	python3 tests/check_cases.py "build/bench/logs/test=cases.log"
 	tests/coherent_sweep.sh
@@ -167,6 +168,7 @@ signoff-checks:
 	checks/reset_xcheck.sh || status=1; \
 	checks/reset_xcheck.sh NETLIST=$(VIEWS_DIR)/bude_wcl.v || status=1; \
 	checks/scan_shift.sh NETLIST=$(VIEWS_DIR)/bude_wcl.v CHAINS=$(RESULTS)/scan_chains.csv || status=1; \
+	checks/macro_check.sh && checks/macro_check.sh $(VIEWS_DIR) || status=1; \
 	ODB=$(RESULTS)/6_1_eco.odb CHAINS=$(RESULTS)/scan_chains.csv openroad -exit -no_splash -no_init checks/floorplan.tcl || status=1; \
 	NETLIST=$(VIEWS_DIR)/bude_wcl.v openroad -exit -no_splash -no_init checks/vt_share.tcl || status=1; \
 	checks/ir_drop.sh ODB=$(RESULTS)/6_1_eco.odb OUT=$(CHECKS_DIR)/ir || status=1; \
