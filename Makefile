@@ -70,6 +70,7 @@ ci-function:
 	tests/run_bench.sh cases
 	python3 tests/check_cases.py "build/bench/logs/test=cases.log"
 	tests/coherent_sweep.sh
+	tests/doc_cycles.sh
 
 # Flow through global placement, early sign-off and the floorplan targets
 ci-implementation:
@@ -165,6 +166,7 @@ signoff-checks:
 	tail -3 $(CHECKS_DIR)/bench.log; \
 	tests/check_cases.py build/bench/logs/test=cases.log || status=1; \
 	tests/coherent_sweep.sh || status=1; \
+	tests/doc_cycles.sh || status=1; \
 	checks/reset_xcheck.sh || status=1; \
 	checks/reset_xcheck.sh NETLIST=$(VIEWS_DIR)/bude_wcl.v || status=1; \
 	checks/scan_shift.sh NETLIST=$(VIEWS_DIR)/bude_wcl.v CHAINS=$(RESULTS)/scan_chains.csv || status=1; \

@@ -100,7 +100,9 @@ a bin first and no lane transferred after it is sorted before it.
 
 A bin is due for a timeout when TIMEOUT is not zero and its timer, which counts
 from the cycle its open wave received its first lane and saturates at 65,535,
-has reached TIMEOUT.
+has reached TIMEOUT. In an idle block, a partial wave whose lanes all come from
+one beat of a single key, transferred in cycle t, is launched by its timeout in
+cycles t+TIMEOUT+10 and t+TIMEOUT+11.
 
 4 Transfer rules
 ================
@@ -117,10 +119,14 @@ the edge of a transfer are taken.
 
 A beat with n distinct keys among its active lanes occupies the grouper for n
 cycles, and a beat with no active lane or a configuration packet for one cycle.
-Coherent traffic (one key per wave, all lanes active) is accepted at one beat
-per cycle. ``ingress_ready`` falls when the skid buffer is full, which follows
-from the grouper's occupancy or from a stall further on, and traversal must
-accept a low ``ingress_ready`` in any cycle.
+A beat with no active lane leaves the grouper after its one cycle, even while
+the stage after the grouper holds, and goes no further. Coherent traffic (one
+key per wave, all lanes active) is accepted at one beat per cycle.
+
+The ingress buffer holds two beats. Outside reset, ``ingress_ready`` is low in
+exactly the cycles in which two accepted beats wait for the grouper, which follows from the
+grouper's occupancy or from a stall further on. Traversal must accept a low
+``ingress_ready`` in any cycle.
 
 4.2 Launch
 ----------
@@ -232,16 +238,18 @@ the following table, with the outcome or the statement that the order is free.
    * - Two waves ready to be picked in consecutive cycles
      - Picks are at least two cycles apart. The older closed wave goes first, and
        the other waits two cycles.
-   * - A new key while a bin drains (closed wave not yet read, or a group still
-       being written)
+   * - A new key while a bin drains (closed wave not picked, or picked less
+       than five cycles before, or a group still being written)
      - The draining bin is not allocatable. The key takes the lowest-index
        allocatable bin, or waits until a bin becomes allocatable. The draining
        bin keeps its tag, and a group of its own key still hits it.
    * - A new key while every bin is tagged
      - If a tagged bin is allocatable (it holds no lane and nothing in flight), the
-       lowest-index one is taken and its tag replaced. Otherwise a victim is
-       evicted by round robin over bins holding lanes, its open wave launches as a
-       partial wave, and the key takes the drained bin.
+       lowest-index one is taken and its tag replaced. Otherwise, from the cycle
+       after the key found none, a victim is evicted by round robin over bins
+       holding lanes and its open wave launches as a partial wave. The key takes
+       the lowest-index allocatable bin, normally the drained victim. An eviction
+       due in the cycle in which another bin becomes allocatable still goes ahead.
    * - A configuration packet between the two beats of a wave
      - The lanes of the first beat are sorted before the packet takes effect and
        those of the second beat after it. A TIMEOUT write or a write to an unused
@@ -253,10 +261,11 @@ the following table, with the outcome or the statement that the order is free.
        whose pending wave is not yet picked and closing it once the wave is
        picked. Beats behind the FLUSH wait until its last close.
    * - A TIMEOUT write while bins are counting
-     - The new value applies to the running timers in the cycle the packet takes
-       effect. A bin whose timer already exceeds it is due at once.
+     - The new value applies from the cycle after the packet takes effect. A
+       bin whose timer has reached it by then is due in that cycle.
    * - Several bins due for a timeout in one cycle
-     - One close per cycle, lowest bin index first.
+     - One close per cycle, lowest index first among the bins that can be
+       closed.
    * - A completion for an ID that is not in flight
      - Dropped, with no origin transfer.
    * - A second completion with ``completion_last`` for one launch

@@ -54,7 +54,7 @@ The units, in data-flow order, are listed in the following table.
 =========================  ===============================================================================
 Unit                       Function and main state
 =========================  ===============================================================================
-``ingress_buffer``         West port register and a two-entry skid buffer of 474 bits each, registered ``ingress_ready``, decode of configuration packets
+``ingress_buffer``         Two beat entries of 473 bits loaded from the west pins, registered ``ingress_ready``, decode of configuration packets
 ``key_grouper``            Current beat and its remaining-lane mask, one group per cycle (key, lane mask, ranks, count)
 ``bin_classifier``         Tag table of NUM_BINS entries (8-bit tag and valid), allocation of a free bin on a miss
 ``bin_state``              Per bin about 70 bits: open wave, pending wave, rows in use, timer, and a 32-bit odd-lane register
@@ -218,7 +218,7 @@ group of the beat.
 =======  =========================  ==========================================================================  ========
 Stage    Unit                       Work                                                                        Cycle
 =======  =========================  ==========================================================================  ========
-I        ``ingress_buffer``         Port register and skid buffer, configuration decode                         t+1
+I        ``ingress_buffer``         Two beat entries loaded from the west pins, configuration decode            t+1
 G        ``key_grouper``            Key of the lowest remaining active lane, mask, ranks and count              t+2
 T        ``bin_classifier``         Tag match, allocation on a miss                                             t+3
 F        ``bin_state``, scheduler   Fill pointer, row accounting, closes and the pick                           t+4
@@ -227,8 +227,10 @@ W        write registers            Drive the staging macro pins, write lands at
 =======  =========================  ==========================================================================  ========
 
 A group that passes F in cycle f therefore lands in staging at edge f+3. Any
-stage holds when the next one holds. F holds its group under the admission
-rules of section 6, and T holds a miss while no bin is allocatable.
+stage holds when the next one holds. A beat with no active lane leaves G after
+its one cycle, even while T holds, and goes no further. F holds its group under
+the admission rules of section 6, and T holds a miss while no bin is
+allocatable.
 
 For coherent traffic with beats transferred in cycles t and t+1, the groups
 pass F in cycles t+4 and t+5. The wave fills and is picked in cycle t+5, and
@@ -362,11 +364,12 @@ starts. Otherwise a due timeout goes before an eviction.
 
 Each bin has a 16-bit timer that starts at zero in the cycle in which its open
 wave receives its first lane and counts every cycle, saturating at 65,535. When
-TIMEOUT is not zero and the timer has reached TIMEOUT, the bin is due. The
-lowest-index due bin is closed first. The due flag is registered. A TIMEOUT
-packet that passes F in cycle f is compared with the timers in that cycle, so a
-bin whose timer has already reached the new value is due, and can be closed,
-from cycle f+1. A due bin with a pending wave waits until that wave is picked.
+TIMEOUT is not zero, a bin is due from the cycle in which its timer reaches
+TIMEOUT, so a wave whose first lane passes F in cycle f can be closed by its
+timeout from cycle f+TIMEOUT. The lowest-index due bin that can be closed in
+the cycle is closed first. A TIMEOUT packet that passes F in cycle f applies
+from cycle f+1, and a bin whose timer has reached the new value in f+1 is due
+from f+1. A due bin with a pending wave waits until that wave is picked.
 
 7.2 Flush
 ---------
@@ -375,31 +378,35 @@ A FLUSH packet marks every bin whose open wave holds at least one lane,
 counting an odd lane, when the packet reaches F. The packet stays in F and
 holds the groups behind it until every marked bin has been closed. It closes
 the lowest-index marked bin that can be closed in the cycle, so a marked bin
-with a pending wave is passed over until that wave is picked. The packet
-leaves F in the cycle of its last close, and a FLUSH that marks no bin leaves
-F after one cycle. When no bin holds a pending wave at the flush, the waves
-close in ascending bin index.
+with a pending wave is passed over until that wave is picked. Its first close
+is made in the cycle in which it reaches F. The packet leaves F in the cycle
+of its last close, and a FLUSH that marks no bin leaves F after one cycle.
+When no bin holds a pending wave at the flush, the waves close in ascending
+bin index.
 
 7.3 Eviction
 ------------
 
-When T holds a miss, no bin is allocatable, no eviction is in progress and no
-other close has priority in the cycle, the scheduler evicts a victim. A
-round-robin pointer, zero after reset, selects the first bin at or after it
-whose open wave holds lanes, with no pending wave and no group in F. The victim's open wave is closed, and the pointer moves to the
-bin after the victim. The eviction stays in progress until T allocates a bin
-for the held miss. The victim drains and becomes allocatable, and T then
-allocates the lowest-index allocatable bin, which is normally the victim.
+When T held a miss with no bin allocatable in the cycle before, no eviction is
+in progress and no other close has priority, the scheduler evicts a victim,
+even if T has found a bin in this cycle. A round-robin pointer, zero after
+reset, selects the first bin at or after it whose open wave holds lanes, with
+no pending wave and no group in F. The victim's open wave is closed, and the
+pointer moves to the bin after the victim. The eviction stays in progress
+until T allocates a bin for the held miss. The victim drains and becomes
+allocatable, and T then allocates the lowest-index allocatable bin, which is
+normally the victim.
 
 7.4 Allocation
 --------------
 
 A bin is allocatable when it holds no lane in its open wave, no odd lane, no
-pending wave, no group between T and W and no picked read still to issue. On a
-miss, T allocates the lowest-index allocatable bin and writes its tag, which
-replaces any earlier tag. A tag stays valid after its bin empties, so a later
-group of the same key hits the bin for as long as it has not been allocated to
-another key.
+pending wave, no group between T and W and no pick in the four cycles before
+(a bin picked in cycle p is allocatable from p+5). On a miss, T allocates in
+the cycle in which the group moves on to F, the lowest-index bin allocatable
+in that cycle, and writes its tag, which replaces any earlier tag. A tag
+stays valid after its bin empties, so a later group of the same key hits the
+bin for as long as it has not been allocated to another key.
 
 8 Return path and launch IDs
 ============================
@@ -494,7 +501,7 @@ such a cycle stays offered and is accepted after the reset.
 
 In the first cycle after the reset ends, ``ingress_ready`` is high and a
 transfer can be accepted. Every bin is then empty and untagged, every launch ID
-is free, the pending queue and the skid buffer are empty, the eviction pointer
+is free, the pending queue and the ingress buffer are empty, the eviction pointer
 is zero and TIMEOUT is 256.
 
 A reset discards every lane held in the block and every launch in flight. No
