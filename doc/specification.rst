@@ -377,12 +377,12 @@ from f+1. A due bin with a pending wave waits until that wave is picked.
 A FLUSH packet marks every bin whose open wave holds at least one lane,
 counting an odd lane, when the packet reaches F. The packet stays in F and
 holds the groups behind it until every marked bin has been closed. It closes
-the lowest-index marked bin that can be closed in the cycle, so a marked bin
-with a pending wave is passed over until that wave is picked. Its first close
-is made in the cycle in which it reaches F. The packet leaves F in the cycle
-of its last close, and a FLUSH that marks no bin leaves F after one cycle.
-When no bin holds a pending wave at the flush, the waves close in ascending
-bin index.
+the lowest-index marked bin that can be closed in the cycle, and a marked bin
+with a pending wave can be closed from the cycle after that wave is picked. Its
+first close is made in the cycle in which it reaches F, unless every marked bin
+then holds a pending wave. The packet leaves F in the cycle of its last close,
+and a FLUSH that marks no bin leaves F after one cycle. When no bin holds a
+pending wave at the flush, the waves close in ascending bin index.
 
 7.3 Eviction
 ------------

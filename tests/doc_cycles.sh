@@ -43,7 +43,7 @@ status=$?
 grep -E '^(PASS|FAIL|ERROR)' "$build/run.log"
 
 passed=$(grep -c '^PASS' "$build/run.log")
-if [ "$status" -eq 0 ] && [ "$passed" -eq 8 ] && ! grep -q -E '^(FAIL|ERROR)|%Error' "$build/run.log"; then
+if [ "$status" -eq 0 ] && [ "$passed" -eq 9 ] && ! grep -q -E '^(FAIL|ERROR)|%Error' "$build/run.log"; then
   echo "DOC CYCLES PASS"
 else
   echo "DOC CYCLES FAIL, see $build/run.log"

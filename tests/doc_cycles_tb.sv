@@ -94,6 +94,8 @@ module doc_cycles_tb;
   int data_pass_bins [$];
   int config_pass_cycles [$];
   int flush_in_f_cycles [$];
+  int flush_marked_bins [$];
+  int flush_marked_pending [$];
   int full_g_cycles [$];
   int empty_g_cycles [$];
   int empty_forward_cycles [$];
@@ -161,6 +163,13 @@ module doc_cycles_tb;
       end
       if (dut.bin_scheduler.flush_in_f)
         flush_in_f_cycles.push_back(cycle);
+      if (dut.bin_scheduler.flush_in_f && !dut.bin_scheduler.flush_started_q)
+        for (int b = 0; b < NUM_BINS; b++)
+          if (dut.bin_scheduler.open_nonempty[b]) begin
+            flush_marked_bins.push_back(b);
+            if (dut.bin_scheduler.pending[b])
+              flush_marked_pending.push_back(b);
+          end
       for (int b = 0; b < NUM_BINS; b++)
         if (dut.bin_state.due[b])
           due_cycles[b].push_back(cycle);
@@ -200,6 +209,8 @@ module doc_cycles_tb;
     data_pass_bins.delete();
     config_pass_cycles.delete();
     flush_in_f_cycles.delete();
+    flush_marked_bins.delete();
+    flush_marked_pending.delete();
     full_g_cycles.delete();
     empty_g_cycles.delete();
     empty_forward_cycles.delete();
@@ -584,6 +595,60 @@ module doc_cycles_tb;
                       relative(launch_cycles, t), relative(config_pass_cycles, t)));
   endtask
 
+  // Bins 0 and 1 fill exactly and bins 2 and 3 fill with four lanes over, in
+  // consecutive cycles, so the FLUSH behind them finds both marked bins with
+  // a wave still waiting for its pick.
+  task automatic flush_behind_pending();
+    int t;
+    int taken;
+    int offsets [$];
+    int wanted_bins [$];
+
+    reset_block("flush behind pending waves");
+    write_register(8'h01, 20'd0, taken);
+    for (int k = 0; k < 4; k++)
+      send_beat(7'd20 + 7'(k), 1'b0, 16'hffff, {16{8'(8'h70 + k)}}, taken);
+    send_beat(7'd24, 1'b0, 16'h00ff, {64'd0, {4{8'h73}}, {4{8'h72}}}, taken);
+    idle(30);
+    clear_record();
+
+    send_beat(7'd25, 1'b0, 16'hffff, {16{8'h70}}, taken);
+    for (int k = 1; k < 4; k++)
+      send_beat(7'd25 + 7'(k), 1'b0, 16'hffff, {16{8'(8'h70 + k)}}, taken);
+    write_register(8'h02, 20'd0, t);
+    idle(40);
+
+    offsets = '{-4, -3, -2, -1, 0};
+    expect_cycles("transfers", transfer_cycles, t, offsets);
+    offsets = '{0, 1, 2, 3};
+    expect_cycles("filling groups pass F", data_pass_cycles, t, offsets);
+    offsets = '{4, 5, 6, 7};
+    expect_cycles("FLUSH in F", flush_in_f_cycles, t, offsets);
+    wanted_bins = '{2, 3};
+    expect_values("marked bins", flush_marked_bins, wanted_bins);
+    expect_values("marked bins with a pending wave", flush_marked_pending, wanted_bins);
+    offsets = '{0, 2, 4, 6, 8, 10};
+    expect_cycles("picks", pick_cycles, t, offsets);
+    wanted_bins = '{0, 1, 2, 3, 2, 3};
+    expect_values("picked bins", pick_bins, wanted_bins);
+    offsets = '{5, 7};
+    expect_cycles("closes", close_cycles, t, offsets);
+    wanted_bins = '{2, 3};
+    expect_values("closed bins", close_bins, wanted_bins);
+    offsets = '{7};
+    expect_cycles("FLUSH leaves F", config_pass_cycles, t, offsets);
+    offsets = '{6, 8, 10, 12, 14, 16};
+    expect_cycles("first beats", launch_cycles, t, offsets);
+    wanted_bins = '{8'h70, 8'h71, 8'h72, 8'h73, 8'h72, 8'h73};
+    expect_values("launched keys", launch_keys, wanted_bins);
+
+    verdict({$sformatf("reaches F %s with bins %s pending, picks %s (bins %s), ",
+                       relative(between(flush_in_f_cycles, t, 0, 4), t), values(flush_marked_pending),
+                       relative(pick_cycles, t), values(pick_bins)),
+             $sformatf("closes %s (bins %s), launched %s, leaves F %s", relative(close_cycles, t),
+                       values(close_bins), relative(launch_cycles, t), relative(config_pass_cycles, t))});
+  endtask
+
   task automatic empty_beat();
     int t;
     int taken;
@@ -709,6 +774,7 @@ module doc_cycles_tb;
     ingress_buffer_depth();
     eviction();
     flush_closes();
+    flush_behind_pending();
     empty_beat();
     due_bins();
     allocation_cycle();
