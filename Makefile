@@ -98,10 +98,23 @@ orfs_value  = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 # The repair keeps 20 ps of setup and 10 ps of hold margin: in the first
 # ECO (run rtl3) the repair reached -3.4 ps, rerouting the repaired nets
 # left -15.8 ps, and one hold path missed by 3.1 ps at FF in sign-off.
+# Rerouting a resized driver's net can still cost more than that margin
+# (22 ps on a 40-load net in the release run at ffd266a), so while the
+# extraction after the route reads under 1 ps of setup or hold, a further
+# round repairs the written database with its own parasitics, at half the
+# margins so that it touches fewer nets. Three rounds at most.
 eco: final
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_PARASITICS=$(CURDIR)/build/signoff/bude_wcl/parasitics \
 	  SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco
+	for round in 2 3; do \
+	  read setup hold < $(RESULTS)/6_1_eco.slack || exit 1; \
+	  echo "ECO: worst setup $$setup ps, worst hold $$hold ps"; \
+	  awk -v setup=$$setup -v hold=$$hold 'BEGIN { exit !(setup < 1 || hold < 1) }' || break; \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_PARASITICS=$(CURDIR)/build/signoff/bude_wcl/parasitics \
+	    ECO_SOURCE=6_1_eco SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco_round$$round || exit 1; \
+	done
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_4_eco_route
 	GDS_ALLOW_EMPTY='$(call orfs_value,GDS_ALLOW_EMPTY)' $(call orfs_value,KLAYOUT_CMD) -zz \
 	  -rd design_name=bude_wcl -rd in_def=$(RESULTS)/6_1_eco.def \

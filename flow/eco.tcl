@@ -6,7 +6,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# A further round starts from the written ECO database (ECO_SOURCE)
+set source 6_final
+if {[info exists ::env(ECO_SOURCE)]} {
+  set source $::env(ECO_SOURCE)
+}
+read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
@@ -18,9 +23,9 @@ set block [ord::get_db_block]
 # its file by name, since one read without a corner serves only one.
 array set signoff_corner {slow SS fast FF}
 foreach corner $::env(CORNERS) {
-  set spef $::env(RESULTS_DIR)/6_final.spef
+  set spef $::env(RESULTS_DIR)/$source.spef
   set candidate [file join $::env(ECO_PARASITICS) $signoff_corner($corner).spef]
-  if {[file exists $candidate] && [file mtime $candidate] > [file mtime $::env(RESULTS_DIR)/6_final.odb]} {
+  if {[file exists $candidate] && [file mtime $candidate] > [file mtime $::env(RESULTS_DIR)/$source.odb]} {
     set spef $candidate
   }
   puts "Parasitics of corner $corner: $spef"
@@ -282,3 +287,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_1_eco.spef
 }
 report_slack "After the ECO"
+
+# Worst setup and hold over both corners, which decide on a further round
+set handle [open $::env(RESULTS_DIR)/6_1_eco.slack w]
+puts $handle "[format %.1f [worst_slack -max]] [format %.1f [worst_slack -min]]"
+close $handle
