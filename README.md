@@ -9,7 +9,7 @@ tags west from a return map of six SRAMs. The block is one flat level,
 `bude_wcl`, in ASAP7 at 1.125 GHz (889 ps at SS 0.63 V 100 C), with full scan
 on four staggered scan clocks.
 
-![Routed layout of the release 1.1 database (run 3 below): cells grey, register files blue, M8 mesh and M9 bump straps red (VDD) and green (VSS)](runs/routed_layout.png)
+![Routed layout of the release 1.1 database (run 5 below): cells grey, register files blue, M8 mesh and M9 bump straps red (VDD) and green (VSS)](runs/routed_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review of its plan in `doc/design_review.rst`, and
@@ -20,59 +20,55 @@ what chip integration needs in `doc/integration.rst`.
 Release 1.1 replaces the stock clock tree builder, its delay padding between
 gated and ungated branches and its dummy loads, with a designed tree
 (`flow/clock_tree.tcl`, specification sections 3.1 and 3.2). The RTL is
-unchanged (frozen at 110ae15). **Release 1.1 is signed off on the database
-described below, which was not built by one `make signoff` invocation, so
-release 1.0 (commit ac5449b) stays the hand-off database until one run from
-a clean checkout of d6ea66c or later repeats it.**
+unchanged (frozen at 110ae15). **Release 1.1 is the hand-off database: the
+ECO database that `make signoff` built in one invocation from a clean
+checkout of commit 7fa0e54 (run folder `signoff`, record
+`runs/2026-12-22-macro-check-derate.rst`, run 5). `signoff run --release` on
+it gave SIGNOFF PASS**, 29 checks passed, among them lock (3 of 3), record
+(17 of 17), slack, clocks, ir, drc, lvs and gatesim; frozen, antenna,
+rebuilt, levels and faults had nothing to judge. Every check of the project
+passed on the same database, and `runs/signoff.csv` was renewed on it.
 
-Three release runs were made (record `runs/2026-12-21-clock-tree-1.1.rst`):
+This database times the register files' setup and hold at 55 ps, the kit's
+50 ps with the 10% check derate of specification section 16
+(`set_timing_derate -cell_check`, checked by `checks/macro_check.sh` on the
+constraints and on both hand-off SDCs). Release 1.0 and the earlier
+release 1.1 runs timed them at 50 ps. The ECO repairs the written database
+again while its routed extraction reads under 1 ps of setup or hold; run 5
+took two rounds.
 
-1. `make signoff` at 178d910, with the ECO run again at d322921: SIGNOFF
-   FAIL on the clock slew at TT (61.4 ps against 60 ps, two pins behind an
-   odd-lane `ICGx8DC` gate that could not grow).
-2. `make signoff` in one invocation from a clean checkout of 6742265, whose
-   tree splits such gates: the clock slew passed, and sign-off failed on one
-   setup path at SS in `func` (-2.2 ps), which the ECO's repair had read at
-   +20.7 ps after swapping the inputs of a gate. 28 checks passed.
-3. The ECO stage of d6ea66c, which leaves pin swaps out, run on the final
-   database of run 2 (eight threads), then `make -o eco views` and
-   `make signoff-run signoff-checks` in a checkout of d6ea66c: **SIGNOFF
-   PASS**, 29 checks passed, among them lock (3 of 3), record (17 of 17),
-   slack, clocks, ir, drc, lvs and gatesim; frozen, antenna, rebuilt, levels
-   and faults had nothing to judge. Every check of the project passed on the
-   same database.
-   The stages before the ECO are the same at 6742265 and d6ea66c, so this is
-   the database that `make signoff` at d6ea66c builds, but no single
-   invocation has built it. The record `runs/signoff.csv` was not renewed;
-   it holds the figures of run 1 (commit b28c46a).
+The earlier release 1.1 runs are recorded in
+`runs/2026-12-21-clock-tree-1.1.rst` (runs 1 to 3) and run 4 (ffd266a,
+SIGNOFF FAIL on setup -2.1 ps after the first ECO round) in the record
+above.
 
 The targets of this release and the measured figures are listed in the
-following table. Sign-off figures are from run 3; "tree" figures from the
+following table. Sign-off figures are from run 5; "tree" figures from the
 tree stage log with placement parasitics; the skew, the register-file offset
-and the clock network power from `scripts/clock_report.tcl` on the run 3
+and the clock network power from `scripts/clock_report.tcl` on the run 5
 database with sign-off's parasitics.
 
 | Figure | 1.0 | 1.1 target | 1.1 | Measured by | State |
 |---|---|---|---|---|---|
-| `clk` mean arrival over all registers, SS | 433.7 ps | 320 ps at most | 312.4 ps | sign-off (`clock_arrival_clk_func`) | met |
-| Skew over all registers, SS / FF | 41.3 / 34.8 ps (tree), 50.7 / 40.7 ps (sign-off database) | no worse | 50.7 / 35.7 ps | `scripts/clock_report.tcl` | met against 1.0's sign-off database, missed against its tree figures |
+| `clk` mean arrival over all registers, SS | 433.7 ps | 320 ps at most | 312.1 ps | sign-off (`clock_arrival_clk_func`) | met |
+| Skew over all registers, SS / FF | 41.3 / 34.8 ps (tree), 50.7 / 40.7 ps (sign-off database) | no worse | 52.2 / 34.4 ps | `scripts/clock_report.tcl` | missed at SS (1.0's sign-off database 50.7), met at FF |
 | Padding between gated and ungated branches | four buffers, 113 ps | none | none: every register seven stages from the pin | tree report, specification 3.1 | met |
-| Hold repair cells, tree plus ECO | about 3,150 (2,202 + 948) | 1,500 at most | 1,319: 835 at the tree, 135 after global routing, 349 in the ECO | `scripts/hold_buffers.tcl` on the ECO database | met |
-| Hold, `func`, FF | +2.7 ps | no worse | +5.5 ps (shift +5.5 ps) | sign-off | met |
+| Hold repair cells, tree plus ECO | about 3,150 (2,202 + 948) | 1,500 at most | 1,335: 835 at the tree, 137 after global routing, 360 and 3 in the two ECO rounds | `scripts/hold_buffers.tcl` on the ECO database | met |
+| Hold, `func`, FF | +2.7 ps | no worse | +5.5 ps (shift +8.8 ps), at 55 ps register-file hold | sign-off | met |
 | Static IR, VDD / VSS (limit 2.4%) | 1.92% / 2.36% | margin not smaller | 1.81% / 2.30% | sign-off | met (VSS margin 0.10 points, was 0.04) |
 | `power_mw` at the workload | 103.18 mW | not above 1.0 | 96.00 mW | sign-off goal | met |
-| Clock network power, TT | 14.39 mW (timer's clock group) | reported | 6.95 mW (timer's clock group); group tree 3.96 mW against 12.25 mW, clock gates 2.17 mW, balancing buffers and dummy loads none | `scripts/clock_report.tcl` | reported |
-| Register-file clock offset, FF | 64.8 ps (tree) | 45 ps at least | 48.3 ps at the tree, 38.8 ps on the ECO database | tree report, `scripts/clock_report.tcl` | missed |
-| Clock slew (locked limit 60 ps at TT) | 49.5 ps | within the limit | 51.2 ps at TT | sign-off | met |
+| Clock network power, TT | 14.39 mW (timer's clock group) | reported | 6.94 mW (timer's clock group); group tree 3.96 mW against 12.25 mW, clock gates 2.17 mW, balancing buffers and dummy loads none | `scripts/clock_report.tcl` | reported |
+| Register-file clock offset, FF | 64.8 ps (tree) | 45 ps at least | 48.3 ps at the tree, 37.7 ps on the ECO database | tree report, `scripts/clock_report.tcl` | missed |
+| Clock slew (locked limit 60 ps at TT) | 49.5 ps | within the limit | 48.2 ps at TT | sign-off | met |
 
 What limits the missed figures:
 
 * Skew. Measured the same way on both sign-off databases, release 1.1 has
-  50.7 / 35.7 ps against release 1.0's 50.7 / 40.7 ps, but it is above the
+  52.2 / 34.4 ps against release 1.0's 50.7 / 40.7 ps, and it is above the
   41.3 / 34.8 ps that release 1.0's tree stage read with placement
   parasitics. The leaf drivers are sized at SS within one input capacitance,
   a gated leaf (a clock gate clone) is still slower than a buffer leaf, and
-  with extracted wires the group means spread over 10.4 ps at SS. Sizing the
+  with extracted wires the group means spread over 8.9 ps at SS. Sizing the
   gated leaves at both corners is the next step.
 * Register-file clock offset. The register-file path loses 9.5 ps of its
   lead once routed (21 ps in run 1). In run 1 its two long wires (multiplexer
@@ -81,10 +77,10 @@ What limits the missed figures:
   attempts were made
   (the SLVT path with a row root midway, and the second trunk stage, 46.1 ps
   at the tree); the third, a wider rule or upper layers on those two wires,
-  was not. The macro inputs meet hold with the hold cells that the repair
-  adds in front of them.
-* The release database does not come from one `make signoff` invocation
-  (run 3 above).
+  was not. The macro inputs meet the derated 55 ps hold with the tree's lead
+  and the hold cells in front of them: +10.0 ps at the worst register-file
+  pin in `func` at FF (`scripts/macro_slack.sh`).
+* Setup in `func` at SS has 7.1 ps of slack (run 3 had 18.1 ps).
 
 Also in this release:
 
@@ -96,8 +92,8 @@ Also in this release:
   a wire end of the net lies on the pin there, edges included, and the first
   route leaves such ends on the tile edges of every one of its iterations,
   whose grids are offset from each other. `flow/eco.tcl` reroutes nets with
-  a wire end inside their own pin on any gcell line (648 nets in runs 2 and
-  3); the ECO routed once to 0 violations in all three runs. The
+  a wire end inside their own pin on any gcell line (587 to 648 nets a
+  round in runs 2 to 5); every ECO round routed to 0 violations. The
   fresh-session route (`flow/eco_route.tcl`) stays in the stage.
 * `flow/names.tcl` extracts the final database again after renaming the
   tree cells that share their net's name.
@@ -107,8 +103,9 @@ Also in this release:
 * `make views` runs the ECO again, since the `eco` target has no stamp; use
   `make -o eco views` to write views of an existing ECO database.
 
-The figures of this section come from runs 2 and 3 at 6742265 and d6ea66c.
-Later commits change only documents and runs records.
+The figures of this section come from run 5 at 7fa0e54. Later commits
+change only documents and runs records, and `runs/signoff.csv`, which
+`make signoff-record` renewed on the run 5 database.
 
 ## Release 1.0
 
@@ -125,8 +122,10 @@ nothing to judge. Every check of the project passed on the same database.
 database, whose scan clocks reach no register until the group clock
 multiplexers are inserted at the clock tree stage.
 
-What this release does not claim:
+Release 1.0 is no longer the hand-off database. What it does not claim:
 
+* Its register-file setup and hold were timed against the kit's 50 ps, not
+  the 55 ps of the 10% check derate that release 1.1 applies.
 * The sign-off verdict did not come from the same make invocation. Its
   sign-off step stopped with SIGNOFF ERROR, since it asked for `--release`
   and `--record` together; commit 3d22c30 separates them
@@ -148,7 +147,9 @@ What this release does not claim:
 
 ## Targets and results
 
-All figures are from the release run (run folder `signoff`, records
+The table below gives release 1.0's figures except where release 1.1 is
+named; release 1.1's timing, clock, hold, power and IR figures are in its
+section above. All other figures are from the release run (run folder `signoff`, records
 `runs/2026-12-20-release.rst` and `runs/2026-12-21-release-make-signoff.rst`,
 which rebuilt the same database): "sign-off" is `signoff run` on its ECO
 database, "own" the project's checks on the same database.
@@ -185,16 +186,17 @@ installs the Debian packages that the scripts call.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: sign-off of the design, bench, coverage and mutants; the model's unit tests; the directed cases against the model; the coherent rate sweep at NUM_BINS 16, 32 and 40; the flow through global placement with its tool checks; `signoff run --early` on that placement; the floorplan and scan targets | about 21 min |
+| `make ci` | the test command: sign-off of the design, bench, coverage and mutants; the model's unit tests; `checks/macro_check.sh` on the constraints; the directed cases against the model; the coherent rate sweep at NUM_BINS 16, 32 and 40; `tests/doc_cycles.sh`, the stated cycles of the interface and specification in simulation; the flow through global placement with its tool checks; `signoff run --early` on that placement; the floorplan and scan targets | about 21 min |
 | `make place` | synthesis, floorplan and placement into `build/flow/bins32` | about 25 min |
 | `make cts`, `make route`, `make final`, `make eco`, `make views` | the later stages; the ORFS stages are rebuilt only when the stage before them is newer, but `final` always repeats its renaming step and `eco` always runs again (`make -o eco views` writes the views of an existing ECO database) | 8, 85, 10, 60 and 10 min |
 | `make signoff` | from a clean checkout: the flow to the ECO database, the hand-off views in `build/views`, then `signoff run --release` and the project's checks side by side, the IR maps and the layout picture | about 4.5 hours (3.3 to the views, then about 1 for sign-off beside the checks) |
 | `make signoff-record RUN=signoff` | `signoff run --record` on the run's ECO database, which rewrites `runs/signoff.csv`; only after a change that moves the figures | about 1 hour |
 
-CI (`.ci/run`) passed on a clean clone of commit 6742265 with an empty HOME
-and a bare environment (`env -i` with PATH only) in 23 minutes, beside a
-flow run on the same machine. Later commits change `flow/eco.tcl`, which CI
-does not run, documents and runs records.
+CI (`.ci/run`) passed on a clean clone of commit 793bb25 with an empty HOME
+and a bare environment (`env -i` with PATH only) in 10 minutes, beside a
+flow run on the same machine. Later commits change the ECO stage and
+`scripts/macro_slack.sh`, which CI does not run, documents and runs
+records.
 The checks that the project writes itself are listed in `checks/README.rst`.
 `build/` holds every result and is not committed. The runs and their records
 are listed in `runs/runs.rst`.
