@@ -19,16 +19,16 @@ full scan on four staggered scan clocks. Its ports and transfer rules are given
 in the Bude-WCL interface description, and its design in the Bude-WCL block
 specification.
 
-The hand-off database is that of release 1.0 (commit ac5449b, RTL of
-110ae15), which signed off. Release 1.1 replaces its clock tree. Its
-database is the final database of ``make signoff`` from a clean checkout of
-6742265 (run folder ``signoff``) with the ECO stage run again at d6ea66c,
-and ``signoff run --release`` on it gave SIGNOFF PASS. No single ``make
-signoff`` invocation has built that database yet, so release 1.0 stays the
-hand-off database until one does. Sections 3.1, 3.2 and 4 give
-release 1.1's figures. The figures of other sections that name the release
-run are release 1.0's; release 1.1 keeps the pins and the outline and
-changes the clock tree and what follows it (hold cells, the scan order by
+The hand-off database is that of release 1.1, the ECO database that ``make
+signoff`` built in one invocation from a clean checkout of 7fa0e54 (run
+folder ``signoff``, RTL of 110ae15), on which ``signoff run --release`` gave
+SIGNOFF PASS. It times the register files' setup and hold at 55 ps, the
+kit's 50 ps with the 10% check derate of section 6. Release 1.0 (commit
+ac5449b) timed them at 50 ps. The 1.1 figures of sections 3.1, 3.2 and 4
+are from an earlier release 1.1 database (commit d6ea66c); those of the
+hand-off database are in its run record. The figures of other sections
+that name the release run are release 1.0's. Release 1.1 keeps the pins
+and the outline and changes the clock tree and what follows it (hold cells, the scan order by
 clock leaf, routing). Every figure below names the run that made it, and
 figures that a later run will change are kept in tables.
 
