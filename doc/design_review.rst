@@ -17,8 +17,12 @@ those sections alone. The fixes are part of the specification.
 
 A test is named by its testbench run (``+test=NAME``), by the coherent sweep
 script ``tests/coherent_sweep`` (NUM_BINS of 16, 32 and 40, aligned and
-misaligned), or by the flow run that measures it. A run that needs the routed
-database is marked pending until that database exists.
+misaligned), or by the flow run that measures it. "Run 5" is the run that
+built the hand-off database (release 1.1, run record "Register-file check
+derate and the release 1.1 run"); "run 5, tree" marks figures of its tree
+stage, with placement parasitics. The failing cases of C1 to C17 quote the
+trials of the run record "Release 1.1: designed clock tree", where they name
+a figure.
 
 The findings are listed in the following table.
 
@@ -81,10 +85,14 @@ The findings are listed in the following table.
      - Serious
      - The macro clock arrives at least 45 ps early at FF (about 80 ps at SS),
        and the channels keep room for hold cells.
-     - Register-file clock offset measured by the tree stage of the release
-       run: at least 64.8 ps at FF and 102.3 ps at SS, 169 hold buffers in
-       front of the macros (flow timer). Hold at FF in sign-off of the release
-       run's ECO database: passes in both modes
+     - Register-file clock offset: 48.3 ps at FF and 84.3 ps at SS (run 5,
+       tree), 37.7 ps at FF routed (run 5, ``scripts/clock_report.tcl``);
+       23 hold buffers in front of the macros (run 5, tree).
+       Sign-off of run 5 times the macro checks at 55 ps (10% check derate)
+       and passes hold at FF in both modes; ``shift`` times no register-file
+       pin. The worst register-file input pin in ``func`` at FF has +10.0 ps
+       of hold slack (run 5, ``scripts/macro_slack.sh``). The 45 ps rule is
+       missed (C4)
    * - R7
      - A size ceiling of 98,000 cells lets a netlist of 147,000 cells pass the
        size check.
@@ -107,18 +115,18 @@ The findings are listed in the following table.
      - Serious
      - Every macro port clock is gated by its enable and off in shift. The grid
        is designed to a per-layer drop budget with the bump reading stated.
-     - Sign-off's static drop on the release run's ECO database, at the kit
-       Liberty's SRAM power: passes (VDD 1.92%, VSS 2.36% against 2.4%). The project's IR check at 1.25
-       times peak and shift with maps on the same database: passes (1.82% VDD and 2.26% VSS at peak, 0.88% and
-       0.86% in shift, against 3%)
+     - Sign-off's static drop, at the kit Liberty's SRAM power: passes (VDD
+       1.81%, VSS 2.30% against 2.4%, run 5). The project's IR check at 1.25
+       times peak and shift with maps: passes (1.62% VDD and 2.09% VSS at
+       peak, 0.89% and 0.86% in shift, against 3%, run 5)
    * - R10
      - Utilization taken before the scan swap reads 47%, and the placed design
        with scan cells and taps reads 52.5%.
      - Serious
      - 48% is measured at the floorplan after the scan swap, taps included, on a
        core of about 190 x 95 um.
-     - Floorplan check of the release run: 48.24% at the floorplan, and in
-       the CI flow run through global placement
+     - Floorplan check (48.24% at the floorplan, run 5), and in the CI
+       flow run through global placement
    * - R11
      - The sizing rule picks NUM_BINS of 40, three rows per bin, the only setting
        with no slack in row reuse.
@@ -132,8 +140,9 @@ The findings are listed in the following table.
      - Moderate
      - East-west crossings use M6 over the macros and M4 between the macro rows.
        The M6 straps over the staging field are sparse.
-     - Global route of the first placement (no overflow, M6 at 30%, in the
-       runs record), routed figure pending (routed database)
+     - Global route of the first placement (no overflow, M6 at 30%, run
+       record "First placement at NUM_BINS = 32"); global route of run 6 (no
+       overflow, M6 at 40.0%)
    * - S1
      - A bin holding an odd lane is closed but not picked at once, and the next
        group of its key passes the bin stage and overwrites the odd-lane
@@ -194,8 +203,7 @@ The findings are listed in the following table.
      - No change: the paths are timed in shift as built, and a miss would be
        repaired like any other hold path. The macro enables are forced low in
        shift, so the paths carry no data in silicon.
-     - Sign-off hold in ``shift`` at FF, release 1.1 run: passed
-       (+5.5 ps at FF)
+     - Sign-off hold in ``shift`` at FF: passed (+8.8 ps, run 5)
    * - C2
      - Scan links between registers on different leaves see the tree's skew
        below the group mux and could need hold cells on several hundred links.
@@ -203,8 +211,8 @@ The findings are listed in the following table.
      - The chains are regrouped by clock leaf after the tree (section 14), so
        most links stay inside one leaf. Hold is repaired and signed off in
        both modes.
-     - Sign-off hold in ``shift`` at FF; ``scripts/hold_buffers.tcl`` (scan
-       input class, 241 of 1,319 on the release 1.1 database)
+     - Sign-off hold in ``shift`` at FF (+8.8 ps, run 5);
+       ``scripts/hold_buffers.tcl`` (scan input class, 240 of 1,335, run 5)
    * - C3
      - The scan clock route from its pin to the group mux is not stated.
      - Minor
@@ -219,14 +227,13 @@ The findings are listed in the following table.
        hold seen at the tree would turn negative at sign-off.
      - Serious
      - A second trunk stage (a buffer between each pair of group muxes) puts
-       the registers one stage later: 46.1 ps at the tree on release 1.0's
-       placed database, at the cost of 30 ps of insertion at SS. Not enough
-       once routed: 38.8 ps at FF on the release 1.1 database, where the macro
-       inputs meet hold with the repair's hold cells in front of them. Open.
-     - Tree report (least offset, 48.3 ps at the tree);
-       ``scripts/clock_report.tcl`` (38.8 ps at FF on the release 1.1
-       database); sign-off hold at the macro inputs in ``func`` at FF:
-       passed
+       the registers one stage later, at the cost of 30 ps of insertion at
+       SS. Not enough once routed: the macro inputs meet the derated 55 ps
+       hold with the repair's hold cells in front of them. Open.
+     - Tree report (least offset at FF, 48.3 ps, run 5, tree);
+       ``scripts/clock_report.tcl`` (37.7 ps at FF, run 5); sign-off hold at
+       the macro inputs in ``func`` at FF, timed at 55 ps: passed (+10.0 ps
+       at the worst pin, run 5)
    * - C5
      - Macro read timing rests on the typical-only macro Liberty with a 10%
        derate, which may be optimistic at SS.
@@ -255,9 +262,9 @@ The findings are listed in the following table.
        gated and ungated registers at both corners, and the skew over all
        registers is a target of this release.
      - Tree report (arrivals by branch class); ``scripts/clock_report.tcl``
-       skew at SS and FF: 50.7 and 35.7 ps on the release 1.1 database,
-       against 50.7 and 40.7 ps on release 1.0's and 41.3 and 34.8 ps at its
-       tree. Open
+       skew at SS and FF: 52.2 and 34.4 ps (run 5), against 50.7 and
+       40.7 ps on release 1.0's database (run record "Release run repeated
+       by ``make signoff``"). Open
    * - C9
      - A tree that needs no padding still needs hold cells, and the trial's
        hold repair left setup at -10.7 ps on 48 endpoints before routing.
@@ -265,28 +272,29 @@ The findings are listed in the following table.
      - The hold cells are a target of this release (1,500 at most, tree and
        ECO). Setup is repaired after global routing and by the ECO, as before.
      - ``scripts/hold_buffers.tcl`` on the tree and ECO databases (835 and
-       1,319); sign-off setup at SS, release 1.1 run: +18.1 ps
+       1,335, run 5); sign-off setup at SS: +7.1 ps (run 5)
    * - C10
      - Paths between groups share only the trunk, so they carry more derate
        than paths inside a group, and the group means are balanced at SS only.
      - Moderate
-     - The second trunk stage balances the pairs of groups by placement (group
-       means within 5.3 ps at SS and 6.8 ps at FF at the tree); sign-off times
-       every such path with the derate.
-     - Tree report (spread of the group means at both corners, 10.4 and 5.4
-       ps on the release 1.1 database); sign-off setup at SS and hold at FF
+     - The second trunk stage balances the pairs of groups by placement;
+       sign-off times every such path with the derate.
+     - Tree report (spread of the group means, 4.4 ps at SS and 7.7 ps at
+       FF, run 5, tree) and ``scripts/clock_report.tcl`` (8.9 ps at SS and 5.2 ps at
+       FF, run 5); sign-off setup at SS and hold at FF (run 5)
    * - C11
      - ``scan_en`` selects the clock at every mux and is held constant in both
        modes, so no constraint times it, and the AND-OR mux is not glitch free.
      - Serious
-     - The integration notes (section 6) give the sequence: ``scan_en`` changes
-       only while every clock is stopped. Unchanged from release 1.0.
+     - The integration notes (sections 3.1 and 5) give the sequence:
+       ``scan_en`` changes only while every clock is stopped.
      - Integration notes; the scan shift simulation
    * - C12
      - In capture every register switches on one ``clk`` edge, across all
        cores.
      - Moderate
-     - Outside this job; the integration notes state the shift case only.
+     - Not addressed in this release; the integration notes state the shift
+       case only.
      - None (noted)
    * - C13
      - Tree insertion comes straight out of the east output budget.
@@ -306,18 +314,18 @@ The findings are listed in the following table.
      - Minor
      - The release removes some 1,400 clock buffers and every dummy load; the
        drop at the clock cells is read from the sign-off IR maps.
-     - Sign-off IR, release 1.1 run (1.81% on VDD, 2.30% on VSS, passed); the project's IR check
-       puts its worst drop at the register-file half-row buffers (1.62% on
-       VDD, 2.09% on VSS at 1.25 times peak)
+     - Sign-off IR (1.81% on VDD, 2.30% on VSS, passed, run 5); the
+       project's IR check puts its worst drop at the register-file half-row
+       buffers (1.62% on VDD, 2.09% on VSS at 1.25 times peak, run 5)
    * - C16
      - In capture the macros may read and write one address in the same cycle
        from random scan state.
      - Minor
-     - Outside this job (unchanged from release 1.0).
+     - Not addressed in this release.
      - None (noted)
    * - C17
      - The clocking text had placeholders and mixed stage counts.
      - Minor
-     - Filled from the release 1.1 run; the stage counts are the ones of
+     - Filled from the tree stage of run 5; the stage counts are the ones of
        sections 3.1 and 3.2.
      - This document and the run record

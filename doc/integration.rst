@@ -19,18 +19,20 @@ full scan on four staggered scan clocks. Its ports and transfer rules are given
 in the Bude-WCL interface description, and its design in the Bude-WCL block
 specification.
 
-The hand-off database is that of release 1.1, the ECO database that ``make
-signoff`` built in one invocation from a clean checkout of 7fa0e54 (run
-folder ``signoff``, RTL of 110ae15), on which ``signoff run --release`` gave
-SIGNOFF PASS. It times the register files' setup and hold at 55 ps, the
-kit's 50 ps with the 10% check derate of section 6. Release 1.0 (commit
-ac5449b) timed them at 50 ps. The 1.1 figures of sections 3.1, 3.2 and 4
-are from an earlier release 1.1 database (commit d6ea66c); those of the
-hand-off database are in its run record. The figures of other sections
-that name the release run are release 1.0's. Release 1.1 keeps the pins
-and the outline and changes the clock tree and what follows it (hold cells, the scan order by
-clock leaf, routing). Every figure below names the run that made it, and
-figures that a later run will change are kept in tables.
+The hand-off database is release 1.1, the ECO database that ``make
+signoff`` built in one invocation from a clean checkout of commit 7fa0e54
+(RTL of 110ae15, run folder ``signoff``), run 5 of the run record
+"Register-file check derate and the release 1.1 run". ``signoff run
+--release`` on it gave SIGNOFF PASS, and every check of the project passed on
+the same database. It times the setup and hold of the register files at
+55 ps, the kit's 50 ps with the 10% derate of section 6.
+
+Every figure in these notes is one of the hand-off database: from its
+sign-off, from the project's checks and scripts on it with sign-off's
+parasitics, from its tree stage with placement parasitics where marked
+"tree", or from the views handed over. Figures that run 5 did not keep were
+read on run 6, which built the same database again from a later commit with
+the same flow inputs (run record "Hand-off database rebuilt: run 6").
 
 ``make views`` writes the views from the ECO database of the run folder that
 ``RUN`` names. ``make signoff`` rebuilds the block from a clean checkout, writes
@@ -127,16 +129,16 @@ because M1 to M7 are obstructed over it and M8 and M9 carry its power.
 The outline is listed in the following table. Coordinates are in the block's
 frame, with the origin at the lower-left corner of the die.
 
-======================  ====================================  ===============
-Item                    Value                                 Run
-======================  ====================================  ===============
-Die                     215.46 x 108.81 um, 23,444 um2        rtl2 to release
-Core                    (1.08, 1.08) to (214.38, 107.73) um   rtl2 to release
-Core size               213.30 x 106.65 um, 22,749 um2        rtl2 to release
-Rows                    395 rows of 3,950 sites (0.054 um)    rtl2 to release
-Utilization             48.24% at the floorplan               release
-Utilization, routed     52.1% with the tree and repairs       release ECO
-======================  ====================================  ===============
+======================  ============================================
+Item                    Value
+======================  ============================================
+Die                     215.46 x 108.81 um, 23,444 um2
+Core                    (1.08, 1.08) to (214.38, 107.73) um
+Core size               213.30 x 106.65 um, 22,749 um2
+Rows                    395 rows of 3,950 sites (0.054 um)
+Utilization             48.24% at the floorplan
+Utilization, routed     50.50% with the tree and repairs
+======================  ============================================
 
 The pins are placed by interface, as listed in the following table. All pins
 are fixed in the LEF. A field's bits run from bit 0 in the south upward, and
@@ -150,7 +152,7 @@ both edges carry their lanes in order from south to north.
      - Interface
      - Pins
      - Layer
-     - Extent (um)
+     - Pin centres (um)
      - Order from the south or west
    * - West
      - Ingress
@@ -187,7 +189,7 @@ both edges carry their lanes in order from south to north.
      - Clock, reset, scan
      - 39
      - M5
-     - x 3.23 to 205.60
+     - x 3.28 to 205.50
      - West to east by shift group, with ``rst_n``, ``clk`` and ``scan_en``
        at the middle (sections 3 and 5)
    * - South
@@ -203,9 +205,8 @@ The completion pins take the middle 20 um of the east edge.
 
 The macros inside the block are listed in the following table, for reference.
 The chip sees them only through the obstructions of the LEF. Positions are the
-lower-left corners of the placed macros (runs rtl3 to release, whose
-floorplan script places them alike), and all macros face west with their pins
-on M4.
+lower-left corners of the placed macros, and all macros face west with
+their pins on M4.
 
 .. list-table::
    :header-rows: 1
@@ -255,24 +256,22 @@ The block has one functional clock, ``clk``, and four scan clocks,
 ``scan_clk0`` to ``scan_clk3``, one for each shift group. The RTL has one
 clock. After placement the flow inserts one clock multiplexer (``AO22x2``) at
 the centroid of each shift group, which passes ``clk`` while ``scan_en`` is
-low and the group's scan clock while it is high. In release 1.0 a balanced
-trunk from the north ``clk`` pin fed the four multiplexers and the stock tree
-builder built one tree behind each. The
-register-file clock gates take ``clk`` at its pin through a multiplexer of
-their own, ahead of the trunk, so that the macro clock pins see the edge
-before the registers that launch into them. Each scan clock enters through a
-buffer beside its pin.
+low and the group's scan clock while it is high. The register-file clock
+gates take ``clk`` at its pin through a multiplexer of their own, ahead of
+the trunk, so that the macro clock pins see the edge before the registers
+that launch into them. Each scan clock enters through a buffer beside its
+pin.
 
-Release 1.1, which signs off but is not yet the hand-off database,
-replaces that tree with the designed tree of specification sections 3.1 and 3.2: a trunk of two
-``BUFx24`` stages feeds the four multiplexers, and behind each a driver,
-roots, branches and leaf drivers bring every register to exactly seven
-stages from the pin, with the clock gates cloned to the leaf level. The
-register-file path runs on SLVT cells, four stages from the pin.
+The tree is the project's own, designed in the block specification,
+sections 3.1 and 3.2. A trunk of two ``BUFx24`` stages feeds the four
+multiplexers, and behind each a driver, roots, branches and leaf drivers
+bring every register to exactly seven stages from the pin, with the clock
+gates cloned to the leaf level. The register-file path runs on SLVT cells,
+four stages from the pin.
 
 The clock pins and what the chip must supply on them are listed in the
-following table. Pin positions are the x of the pin centre on the north edge
-(release run).
+following table. Pin positions are the x of the pin centre on the north
+edge.
 
 ==============  ==========  ==============================================  =======
 Pin             x (um)      Supply                                          Mode
@@ -294,54 +293,68 @@ edge when all 128 cores shift together.
 3.2 Insertion delay and skew
 ----------------------------
 
-The clock figures of release 1.0 and release 1.1 are listed in the
-following table, in ps. The tree figures are from the tree stage log, with
-placement parasitics. The sign-off figures are from
-``scripts/clock_report.tcl`` on each release's ECO database with sign-off's
-parasitics. Their mean arrival is the mean over all registers, which the
-port budgets take as their reference and which sign-off reports as
+The clock figures are listed in the following table, in ps. The tree
+figures are from the tree stage log, with placement parasitics. The routed
+figures are from ``scripts/clock_report.tcl`` with sign-off's parasitics.
+Their mean arrival is the mean over all registers, which the port budgets
+take as their reference and which sign-off reports as
 ``clock_arrival_clk_func``.
 
-==================================================  ============  ======================  ============  ======================
-Figure                                              1.0 tree      1.0 sign-off            1.1 tree      1.1 sign-off
-==================================================  ============  ======================  ============  ======================
-``clk`` mean arrival, all registers, SS             438.6         433.7                   314.6         312.4
-``clk`` mean arrival, all registers, TT             -             322.5                   -             239.9
-``clk`` mean arrival, all registers, FF             261.3         259.4                   199.6         197.9
-``clk`` mean arrival, port registers, SS, TT, FF    -             424.9, 316.2, 254.6     -             311.4, 239.0, 197.0
-Spread of the four group means, SS                  7.0           -                       4.4           10.4
-Skew over all registers, SS                         41.3          50.7                    47.3          50.7
-Skew over all registers, FF                         34.8          40.7                    34.7          35.7
-Skew of the port registers, SS, TT, FF              -             24.3, 21.9, 21.1        -             50.7, 40.1, 34.1
-Least register-file clock offset, FF                64.8          -                       48.3          38.8
-Least register-file clock offset, SS                102.3         -                       84.3          64.8
-==================================================  ============  ======================  ============  ======================
+==================================================  ==========  ======================
+Figure                                              Tree        Routed
+==================================================  ==========  ======================
+``clk`` mean arrival, all registers, SS             314.6       312.1
+``clk`` mean arrival, all registers, TT             -           239.6
+``clk`` mean arrival, all registers, FF             199.6       197.7
+``clk`` mean arrival, port registers, SS, TT, FF    -           311.2, 238.8, 196.8
+Spread of the four group means, SS, FF              4.4, 7.7    8.9, 5.2
+Skew over all registers, SS                         47.3        52.2
+Skew over all registers, FF                         34.7        34.4
+Skew of the port registers, SS, TT, FF              -           49.5, 39.1, 33.2
+Least register-file clock offset, FF                48.3        37.7
+Least register-file clock offset, SS                84.3        63.3
+==================================================  ==========  ======================
 
-Of release 1.0's 439 ps at SS, about 67 ps are the ``clk`` port's driver and
-pin, 90 ps the trunk, 49 ps the group multiplexer, about 110 ps the delay
-buffers with which the tree builder balanced the ungated registers against
-the gated branches, and 180 ps the group tree (run rtl4, whose tree has the
-same structure). Of release 1.1's 312 ps at SS, 21.4 ps are the port and
-pin, 111.3 ps the trunk, 28.4 ps the multiplexer, 121.6 ps the group tree
-and 29.7 ps the clock gates, averaged over all registers. The chip's tree
-sees the ``clk`` pin as one sink with this insertion delay. In release 1.1
-the port registers are spread over 50.7 ps at SS, against 24.3 ps in 1.0.
+Of the 312 ps at SS, 21.5 ps are the port and pin, 111.4 ps the trunk,
+28.3 ps the multiplexer, 121.2 ps the group tree and 29.7 ps the clock
+gates, averaged over all registers. The chip's tree sees the ``clk`` pin as
+one sink with this insertion delay.
+
+In ``shift`` each scan clock reaches the registers of its group through the
+buffer beside its pin and the group's multiplexer. Their mean arrival, from
+sign-off (``clock_arrival_scan_clk<g>_shift``), is listed in the following
+table in ps.
+
+==============  ======  ======  ======
+Clock           SS      TT      FF
+==============  ======  ======  ======
+``scan_clk0``   234.3   172.5   137.3
+``scan_clk1``   242.8   180.0   144.2
+``scan_clk2``   255.3   188.0   149.7
+``scan_clk3``   252.1   186.9   149.7
+==============  ======  ======  ======
 
 The Liberty views give the ``clk`` pin the clock tree's delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), listed in
-the following table in ps, from the release 1.1 views.
+the following table in ps, as the hand-off views carry them.
 
 ========  ======================  ======================
 Corner    min_clock_tree_path     max_clock_tree_path
 ========  ======================  ======================
-slow      183.1                   307.8
-typical   139.3                   242.0
-fast      116.4                   205.5
+slow      183.4                   310.1
+typical   139.6                   243.4
+fast      116.7                   205.2
 ========  ======================  ======================
 
 Sign-off holds the port registers to within 44.45 ps of their mean arrival in
-``func`` and 200 ps in ``shift``. The register-file clock offset must be at
-least 45 ps at FF, since the macro hold is 50 ps (section 6).
+``func`` and 200 ps in ``shift``. The farthest port register in ``func`` is
+28.2 ps from the mean at SS, 20.5 ps at TT and 16.7 ps at FF. The
+register-file clock offset should be at least 45 ps at FF against the macro
+hold of 55 ps, which includes the sign-off derate (section 6). The block
+reads 37.7 ps, below that rule, and its register-file inputs meet hold with
+that offset and the hold cells in front of them: the worst register-file
+input pin has +10.0 ps of hold slack in ``func`` at FF
+(``scripts/macro_slack.sh``).
 
 3.3 Port budgets by mode
 ------------------------
@@ -445,8 +458,7 @@ block is one flat level and takes the whole limit itself, measured from the
 bump sites. Drop in the package, the bumps and anything else ahead of the bump
 sites adds to the block's figure.
 
-The block's drop figures are listed in the following table, for the ECO
-database of release 1.1 described in section 1. The project's IR check works
+The block's drop figures are listed in the following table. The project's IR check works
 at SS 0.63 V and takes each SRAM at 2.0 mW with both ports busy and 0.2 mW
 idle, as the requirement states, or at its kit Liberty's power where marked.
 Sign-off works at 0.7 V and takes the SRAM power from the kit's typical-only
@@ -455,10 +467,10 @@ Liberty. All figures are estimates, since they rest on that SRAM view.
 =============================================================  =========  ======  ======  ======
 Case                                                           Power      VDD     VSS     Limit
 =============================================================  =========  ======  ======  ======
-Peak, 1.25 x workload, SRAMs at 2.0 mW (project check)         64.11 mW   1.62%   2.09%   3%
-Shift, 1.25 x average over the scan period (project check)     27.73 mW   0.89%   0.86%   3%
+Peak, 1.25 x workload, SRAMs at 2.0 mW (project check)         64.12 mW   1.62%   2.09%   3%
+Shift, 1.25 x average over the scan period (project check)     27.74 mW   0.89%   0.86%   3%
 Shift, one group in a 1 ns interval, not judged (project)      37.85 mW   3.21%   3.20%   -
-Peak, 1.25 x workload, SRAMs at the Liberty's power (project)  114.70 mW  2.29%   3.34%   -
+Peak, 1.25 x workload, SRAMs at the Liberty's power (project)  114.71 mW  2.29%   3.34%   -
 Workload, 1.0 x, SRAM power from the kit Liberty (sign-off)    96.00 mW   1.81%   2.30%   2.4%
 =============================================================  =========  ======  ======  ======
 
@@ -466,18 +478,16 @@ By the project's check the block leaves 0.91 points of the 3% on VSS at 1.25
 times peak for the drop ahead of the bumps. Its worst drop is at the
 register-file half-row buffers (``BUFx24`` SLVT), on both rails. With the
 Liberty's SRAM power at 1.25 times and 0.63 V the project's check reads 3.34%
-on VSS at staging macro 1, which it does not judge. The maps of ``ir/`` are
-those of the project's judged check, on a scale from 0 to 3% of 0.63 V.
-Release 1.0's figures were 1.82% and 2.26% (project, peak) and 1.92% and
-2.36% (sign-off).
+on VSS, which it does not judge. The maps of ``ir/`` are those of the
+project's judged check, on a scale from 0 to 3% of 0.63 V.
 
 5 Scan
 ======
 
 Full scan uses the kit's ``SDFH`` cells, which have only a ``QN`` output, so
 every stage of a chain inverts. The 9,872 scan registers form 16 chains of
-616 to 618 (release run), four in each shift group, and chain c belongs to
-group c/4. The groups are vertical strips of equal register count, cut by x
+616 to 618, four in each shift group, and chain c belongs
+to group c/4. The groups are vertical strips of equal register count, cut by x
 position. Each chain is stitched in placement order inside a quarter of its
 group's strip, south through the west half and north again through the east
 half, so that its ``scan_in`` and ``scan_out`` both stand on the north edge
@@ -485,8 +495,8 @@ above it. Once the clock tree is built, the registers of each chain are
 regrouped by the clock leaf that drives them. No chain crosses a group, so no
 lock-up latch is needed. Each scan port is buffered beside its pin.
 
-The shift groups are listed in the following table (release run). The flops
-of each group stay west of the next cut through every stage.
+The shift groups are listed in the following table. The flops of each group
+stay west of the next cut through every stage.
 
 =====  ==============  =================  =========  ===============
 Group  Scan clock      Cut, from x (um)   Registers  Chains
@@ -497,8 +507,9 @@ Group  Scan clock      Cut, from x (um)   Registers  Chains
 3      ``scan_clk3``   145.12             2,468      12 to 15
 =====  ==============  =================  =========  ===============
 
-The chains and their north pins are listed in the following table (release
-run). The spread of chain lengths is 0.32%, against 2% allowed.
+The chains and their north pins are listed in the following table. The
+spread of chain lengths is 0.32%, against 2% allowed. The scan chain
+description of the views carries the same lengths.
 
 =====  =====  ======  ==================  ===================
 Chain  Group  Length  ``scan_in`` x (um)  ``scan_out`` x (um)
@@ -530,8 +541,8 @@ bit that entered at ``scan_in``. The inversion alternates along the chain, so
 
 The stitching script ends each chain on a register that the block reset clears
 or sets, the one nearest the chain's end, so that ``scan_out`` is known after
-reset. Five chains of the release run take that register from a neighbouring
-chain of their group, which gives the lengths their spread.
+reset. Five chains take that register from a neighbouring chain of
+their group, which gives the lengths their spread.
 
 A test pattern is shifted and captured in the following steps.
 
@@ -625,8 +636,8 @@ the following table.
    * - Setup and hold slack of the paths to and from the macros
      - The present slack rests on the typical-only view with its derate
    * - Register-file clock offset and the hold buffers in front of the macros
-       (169 at the release run's tree)
-     - Both are sized for the 50 ps hold of the stand-in
+       (23 placed by the tree stage's hold repair)
+     - Both are sized for the stand-in's hold of 55 ps with the derate
    * - Sign-off power and static drop
      - The sign-off figures take the macros' power from the kit Liberty
    * - The project's IR estimates
@@ -647,63 +658,60 @@ are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 24 56 20
 
    * - Item
      - State
-     - Run
-   * - One invocation
-     - ``make signoff`` at ac5449b ran from synthesis through the views and
-       the project's checks in one invocation; its sign-off step stopped
-       because it combined ``--release`` with ``--record``, and ran again by
-       ``make signoff-run`` at 3d22c30 on the same run folder (29 checks
-       passed)
-     - release
+     - Measured by
+   * - Register-file clock offset
+     - 37.7 ps at FF, below the 45 ps of the block specification, section
+       3.2. Every register-file input pin meets the 55 ps hold, the worst
+       with +10.0 ps in ``func`` at FF
+     - clock report, macro slack
+   * - Skew over all registers
+     - 52.2 ps at SS, 34.4 ps at FF, above the 50.7 ps of release 1.0 at SS
+     - clock report
+   * - Setup margin
+     - Setup slack in ``func`` at SS is +7.1 ps, judged on the block alone
+     - sign-off
+   * - Hold margin inside the block
+     - Hold slack in ``func`` at FF is +5.5 ps, judged on the block alone
+       with 8 ps of uncertainty. Timed flat inside the chip, with the chip's
+       wires on the ports and its own clock tree, internal hold can read a
+       few picoseconds worse. The chip's hold check must therefore include
+       the block, flat or by its FF view, and not rely on this margin
+     - sign-off
    * - Static drop margin
-     - Sign-off reads VSS 2.36% against 2.4% at a clock load cell in the
-       south-east corner (210.9, 9.7 um), 0.04 points of margin
-     - sign-off, release
+     - Sign-off reads VSS 2.30% against 2.4%, 0.10 points of margin
+     - sign-off
    * - Timing at the macros
      - Paths to and from the macros are estimates, since the SRAM view is
        typical only
-     - all runs
+     - sign-off, macro slack
    * - Static drop
      - Every figure of section 4.3 rests on the typical-only SRAM view
-     - release
+     - sign-off, project IR check
    * - DRC
      - The kit's deck, as sign-off runs it, passes. No metal density fill has
        been inserted
-     - sign-off, release
+     - sign-off
    * - LVS
      - The kit has no LVS deck, so the flow's LVS target has no deck to
        run. Sign-off traced the metal and vias of the GDS to the cells' pins
        with the macros as black boxes, and extracted no device. That check
        passes
-     - sign-off, release
+     - sign-off
    * - Antenna
      - Not checked, because the kit has no antenna rules
      - none
    * - Equivalence
      - Checked with ``scan_en`` at 0 only, and ``scan_out`` not compared
-     - sign-off, release
+     - sign-off
    * - Power
      - The activity comes from a simulation without cell delays, so glitch
        power is left out
-     - sign-off, release
-   * - ECO route
-     - The ECO's route in the session of the repair stopped twice on a pin
-       without an access point and ended with violations in its own state;
-       the fresh session that follows found none on the database. The
-       repeated run behaved the same way; the cause was not found
-     - release
+     - sign-off
    * - Timing views
      - The Liberty views model ``func`` only, and one set of extraction
        rules serves every corner
-     - release
-   * - Hold margin inside the block
-     - Hold slack in ``func`` at FF is +2.7 ps, judged on the block alone
-       with 8 ps of uncertainty. Timed flat inside the chip, with the chip's
-       wires on the ports and its own clock tree, internal hold can read a
-       few picoseconds worse; the chip's hold check has to include the
-       block, flat or by its FF view, and not rely on this margin
-     - sign-off, release
+     - views

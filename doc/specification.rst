@@ -107,7 +107,8 @@ the behaviour in and after reset.
 The clock tree is built by the project's own script, not by the stock tree
 builder. The stock builder balanced the ungated registers of a group against
 its gated branches with about 113 ps of delay buffers and gave 434 ps of mean
-insertion delay at SS (release 1.0). In the designed tree every register is
+insertion delay at SS (release 1.0, run record "Release run repeated by
+``make signoff``"). In the designed tree every register is
 exactly seven stages from the ``clk`` pin, and a clock gate takes the place
 of a leaf buffer, so gated and ungated registers see the same stages and need
 no padding.
@@ -148,16 +149,16 @@ sign-off limit is 60 ps at TT). A clock gate that is still over at
 enable takes the registers on one side of their median, and both gates
 start again at ``ICGx4``. The ECO sees the routed wires, about 6 ps slower
 at SS than the placement estimate, and can only resize, so it keeps the
-three DC gate sizes up to ``ICGx8DC`` in hand. In the release run the tree
-split 11 gates, the six odd-lane gates that had failed the limit in the
-first run among them.
+three DC gate sizes up to ``ICGx8DC`` in hand. On the hand-off database the
+tree split 11 gates.
 
 The arrival at the output of each stage, averaged over the registers, is
-listed in the following table, in ps, from the tree stage of the release
-run (placement parasitics, after the tree's hold repair). The register clock pins
-follow at 314.6 and 199.6 ps, within 47.3 and 34.7 ps of each other. The
-second trunk stage and the multiplexer carry the long wires from the pin to
-the groups, and a gate leaf is about 15 ps later than a buffer leaf at SS.
+listed in the following table, in ps, from the tree stage of the hand-off
+database (placement parasitics, after the tree's hold repair). The register
+clock pins follow at 314.6 and 199.6 ps, within 47.3 and 34.7 ps of each
+other. The second trunk stage and the multiplexer carry the long wires from
+the pin to the groups, and a gate leaf is about 15 ps later than a buffer
+leaf at SS.
 
 =====  ===========================  ========  ========
 Stage  Output of                    SS        FF
@@ -167,8 +168,8 @@ Stage  Output of                    SS        FF
 3      Group multiplexer            163.7     105.9
 4      Group driver                 193.1     123.2
 5      Root                         227.2     143.9
-6      Branch                       271.6     173.6
-7      Leaf driver                  313.4     198.3
+6      Branch                       271.5     173.6
+7      Leaf driver                  313.5     198.4
 =====  ===========================  ========  ========
 
 The four group trees are balanced against each other by their placement. If
@@ -188,20 +189,20 @@ so that it stays ahead of the registers. In shift the multiplexer selects
 the scan clock of the group under the ``clk`` pin, and the gates stay shut
 because ``scan_en`` holds their enables low.
 
-The macro hold is 50 ps. The macro clock pins must arrive at least 45 ps
-before the earliest register that launches into them at FF, and a delay
-buffer goes in after the multiplexer only while the least offset at FF stays
-above 60 ps. In the release run the least offset at the tree was 48.3 ps at
-FF and 84.3 ps at SS, and no delay buffer went in. With one trunk stage
-instead of two it was 28.6 ps at FF. On the routed release database it is
-38.8 ps at FF and 64.8 ps at SS (``scripts/clock_report.tcl`` with sign-off's
-parasitics), so the rule is not met. In the first release run it was
-27.1 ps at FF, and the path's two long wires, from the multiplexer to the
-row root and from the root to the half-row buffer, took 36.5 ps of the
-146.6 ps to a write clock pin at FF, more than their placement estimate.
-The macro inputs meet hold at sign-off with the hold cells that the repair
-puts in front of them. The register-file path shares only the ``clk`` pin
-with the registers, so the 5% derate takes more of the offset at sign-off.
+The macro hold is 55 ps, the Liberty's 50 ps with the 10% derate of section
+16. The macro clock pins must arrive at least 45 ps before the earliest
+register that launches into them at FF, and a delay buffer goes in after the
+multiplexer only while the least offset at FF stays above 60 ps. On the
+hand-off database the least offset at the tree is 48.3 ps at FF and 84.3 ps
+at SS, and no delay buffer went in. Routed, it is 37.7 ps at FF and 63.3 ps
+at SS (``scripts/clock_report.tcl`` with sign-off's parasitics), so the rule
+is not met. The lead is lost on the path's two long wires, from the
+multiplexer to the row root and from the root to the half-row buffer, which
+the placement estimate underrates. The macro inputs meet the 55 ps hold at
+sign-off with the hold cells that the repair puts in front of them, the
+worst pin with +10.0 ps in ``func`` at FF (``scripts/macro_slack.sh``). The
+register-file path shares only the ``clk`` pin with the registers, so the
+5% derate takes more of the offset at sign-off.
 
 4 Ingress pipeline
 ==================
@@ -619,13 +620,13 @@ The macro clock gates are fed from the ``clk`` pin ahead of the group trees
 that launch into them.
 
 The macro Liberty is typical only, with 218 ps clock to output and 50 ps setup
-and hold at every corner, so sign-off derates the macros by 10%. The 50 ps hold
-on some 2,000 macro input pins is met with useful skew and hold cells. The macro clock
-pins must arrive at least 45 ps before their launching registers at FF
-(section 3.2), which the release misses (38.8 ps). At SS they lead by more
-(84 ps and up at the tree), and the
-write paths keep over 400 ps of setup slack there. The channels in front of
-the macros keep room for the residual hold cells.
+and hold at every corner, so sign-off derates the macros by 10%. The derated
+hold of 55 ps on the macro input pins is met with useful skew and hold
+cells. The macro clock pins must arrive at least 45 ps before their launching
+registers at FF (section 3.2), which the block misses (37.7 ps). At SS they
+lead by more (63.3 ps and up), and the worst macro input pin keeps +304.4 ps
+of setup slack there. The channels in front of the macros keep room for the
+residual hold cells.
 
 14 Test
 =======
@@ -707,7 +708,7 @@ Die, with a 1.08 um margin                          215.46 x 108.81 um
 ==================================================  ===============
 
 The core area is 22,749 um2, the die area 23,444 um2, and utilization
-measured at the floorplan is 48.07% (run rtl2). Two earlier outlines were
+measured at the floorplan of the hand-off database is 48.24%. Two earlier outlines were
 derived from earlier netlists: 207.36 x 103.68 um from the first (43,539
 cells; runs up to bins32g) and 210.60 x 105.30 um from the second (46,600
 cells; runs fp48 and bins32i). The outline enters the limits at RTL freeze

@@ -67,6 +67,7 @@ signoff  make signoff, --release      6742265  -2.2      0.0       +5.4       0 
 signoff  ECO without pin swaps        d6ea66c  +18.1     0.0       +5.5       0         0/0  7,689       `clock tree 1.1`_
 signoff  make signoff, 55 ps checks   ffd266a  -2.1      -0.01     -0.2       0         0/0  7,690       `macro check derate`_
 signoff  make signoff, ECO round 2    7fa0e54  +7.1      0.0       +5.5       0         0/0  7,690       `macro check derate`_
+signoff  make signoff, run 6          15ff4b6  +7.1      0.0       +5.5       0         0/0  7,690       `hand-off rebuild`_
 =======  ===========================  =======  ========  ========  =========  ========  ===  ==========  =========================
 
 .. _synthesis sizing: 2026-12-20-synthesis-sizing.rst
@@ -82,3 +83,4 @@ signoff  make signoff, ECO round 2    7fa0e54  +7.1      0.0       +5.5       0 
 .. _release repeated: 2026-12-21-release-make-signoff.rst
 .. _clock tree 1.1: 2026-12-21-clock-tree-1.1.rst
 .. _macro check derate: 2026-12-22-macro-check-derate.rst
+.. _hand-off rebuild: 2026-12-22-handoff-rebuild.rst
