@@ -708,8 +708,8 @@ Die, with a 1.08 um margin                          215.46 x 108.81 um
 ==================================================  ===============
 
 The core area is 22,749 um2, the die area 23,444 um2, and utilization
-measured at the floorplan of the hand-off database is 48.24%. Two earlier outlines were
-derived from earlier netlists: 207.36 x 103.68 um from the first (43,539
+measured at the floorplan of the hand-off database is 48.24%. Two earlier
+outlines were derived from earlier netlists: 207.36 x 103.68 um from the first (43,539
 cells; runs up to bins32g) and 210.60 x 105.30 um from the second (46,600
 cells; runs fp48 and bins32i). The outline enters the limits at RTL freeze
 as a goal on the die area, between 23,440 and 23,450 um2.
@@ -807,9 +807,9 @@ bump feed points. Each rail is fed by bumps on a 50 um pitch, the VDD and VSS
 arrays offset by half a pitch in x and in y, and the drop is modelled with
 feed points over each bump's pad footprint of 20 um.
 
-By the requirement's SRAM figures (2.0 mW busy, 0.2 mW idle) the block draws
-about 43 mW at full rate (53.5 mW at 1.25 times), some 70 mA per rail at
-0.63 V. The die of 215.46 x 108.81 um sits under eight bumps of each rail.
+By the requirement's SRAM figures (2.0 mW busy, 0.2 mW idle) the project's
+IR check puts the hand-off database at 64.12 mW at 1.25 times peak, 51.3 mW
+at full rate, some 80 mA per rail at 0.63 V. The die of 215.46 x 108.81 um sits under eight bumps of each rail.
 Sign-off instead takes SRAM power from the kit Liberty, 1.345 pJ per edge on
 each clock pin, which is about 6 mW for a macro whose clocks run. The macro
 clocks are gated by their enables, so only accessed ports draw it.
