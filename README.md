@@ -125,8 +125,8 @@ installs the Debian packages that the scripts call.
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: sign-off of the design, bench, coverage and mutants; the model's unit tests; `checks/macro_check.sh` on the constraints; the directed cases against the model; the coherent rate sweep at NUM_BINS 16, 32 and 40; `tests/doc_cycles.sh`, the stated cycles of the interface and specification in simulation; the flow through global placement with its tool checks; `signoff run --early` on that placement; the floorplan and scan targets | about 21 min |
-| `make place` | synthesis, floorplan and placement into `build/flow/bins32` | about 25 min |
-| `make cts`, `make route`, `make final`, `make eco`, `make views` | the later stages; the ORFS stages are rebuilt only when the stage before them is newer, but `final` always repeats its renaming step and `eco` always runs again (`make -o eco views` writes the views of an existing ECO database) | 8, 85, 10, 60 and 10 min |
+| `make place` | synthesis, floorplan and placement into `build/flow/bins32` | about 10 min (run 6) |
+| `make cts`, `make route`, `make final`, `make eco`, `make views` | the later stages; the ORFS stages are rebuilt only when the stage before them is newer, but `final` always repeats its renaming step and `eco` always runs again (`make -o eco views` writes the views of an existing ECO database) | 4, 32, 5, 34 and 4 min (run 6, 8 threads) |
 | `make signoff` | from a clean checkout: the flow to the ECO database, the hand-off views in `build/views`, then `signoff run --release` and the project's checks side by side, the IR maps and the layout picture | about 2 hours on 8 threads (run 6: 1 h 53 min, 1 h 30 min of it to the views) |
 | `make signoff-record RUN=signoff` | `signoff run --record` on the run's ECO database, which rewrites `runs/signoff.csv`; only after a change that moves the figures | about 1 hour |
 
