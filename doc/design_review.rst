@@ -20,7 +20,9 @@ script ``tests/coherent_sweep`` (NUM_BINS of 16, 32 and 40, aligned and
 misaligned), or by the flow run that measures it. "Run 5" is the run that
 built the hand-off database (release 1.1, run record "Register-file check
 derate and the release 1.1 run"); "run 5, tree" marks figures of its tree
-stage, with placement parasitics. The failing cases of C1 to C17 quote the
+stage, with placement parasitics. "Run 6" rebuilt the same database for the
+figures that run 5 did not keep (run record "Hand-off database rebuilt: run
+6"). The failing cases of C1 to C17 quote the
 trials of the run record "Release 1.1: designed clock tree", where they name
 a figure.
 
@@ -125,7 +127,7 @@ The findings are listed in the following table.
      - Serious
      - 48% is measured at the floorplan after the scan swap, taps included, on a
        core of about 190 x 95 um.
-     - Floorplan check (48.24% at the floorplan, run 5), and in the CI
+     - Floorplan check (48.24% at the floorplan, run 6), and in the CI
        flow run through global placement
    * - R11
      - The sizing rule picks NUM_BINS of 40, three rows per bin, the only setting
@@ -280,8 +282,8 @@ The findings are listed in the following table.
      - The second trunk stage balances the pairs of groups by placement;
        sign-off times every such path with the derate.
      - Tree report (spread of the group means, 4.4 ps at SS and 7.7 ps at
-       FF, run 5, tree) and ``scripts/clock_report.tcl`` (8.9 ps at SS and 5.2 ps at
-       FF, run 5); sign-off setup at SS and hold at FF (run 5)
+       FF, run 6, tree) and ``scripts/clock_report.tcl`` (8.9 ps at SS, run
+       5, and 5.2 ps at FF, run 6); sign-off setup at SS and hold at FF (run 5)
    * - C11
      - ``scan_en`` selects the clock at every mux and is held constant in both
        modes, so no constraint times it, and the AND-OR mux is not glitch free.
