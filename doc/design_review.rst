@@ -22,9 +22,8 @@ built the hand-off database (release 1.1, run record "Register-file check
 derate and the release 1.1 run"); "run 5, tree" marks figures of its tree
 stage, with placement parasitics. "Run 6" rebuilt the same database for the
 figures that run 5 did not keep (run record "Hand-off database rebuilt: run
-6"). The failing cases of C1 to C17 quote the
-trials of the run record "Release 1.1: designed clock tree", where they name
-a figure.
+6"). The failing cases of C1 to C17 quote the trials of the run record
+"Release 1.1: designed clock tree", where they name a figure.
 
 The findings are listed in the following table.
 
